@@ -310,7 +310,9 @@ Resets
 Each domain has an active-low reset, asserted asynchronously and released through a two-stage
 synchronizer inside the block, so the chip needs no reset synchronizer of its own. Every other
 register resets on a clock edge, because no ASAP7 scan flop has an asynchronous reset. The
-clocks must therefore run while a reset is asserted.
+synchronizer output passes two more registers before it reaches that logic, so a reset takes
+effect from the third clock edge after the pin falls. The clocks must therefore run while a reset
+is asserted, for at least three edges of its own clock.
 
 - The core reset clears the sample counter, the phase accumulators, the delay-line fill count,
   STATUS, SWAP_SAMPLE, the frame slot and the active configuration, and drops an armed swap. It
@@ -318,7 +320,8 @@ clocks must therefore run while a reset is asserted.
   cycles after release, so a short pulse is enough. While it lasts, APB accesses to core
   resources end at once with PSLVERR.
 - The APB reset clears the shadow, SWAP_AT, ARMED and the handshakes. The core keeps running on
-  its active configuration, and a swap it has already accepted completes.
+  its active configuration, and a swap it has already accepted completes. An ARM written before
+  that swap is done waits in the core until it is, and CANCEL cannot reach the earlier swap.
 
 At power-up we assert both resets with both clocks running and release them in either order.
 Software then waits for COMMAND.CORE_READY = 1 before it uses a core resource. The edges at which

@@ -78,9 +78,9 @@ Core reset
 ~~~~~~~~~~
 
 Let E0 be the first ``core_clk`` edge after ``core_rst_n`` falls. The synchronized reset is
-registered once before it reaches the core's registers, so the core still runs normally at
-edge E0: a strobe sampled there is taken and an output due there is delivered. From edge E0 + 1
-the core is in reset. Let E1 be the first ``core_clk`` edge at which ``core_rst_n`` is sampled
+registered twice before it reaches the core's registers, so the core still runs normally at
+edges E0 and E0 + 1: strobes sampled there are taken by the usual rules and outputs due there
+are delivered. From edge E0 + 2 the core is in reset. Let E1 be the first ``core_clk`` edge at which ``core_rst_n`` is sampled
 high. The internal core reset is held until edge E1 + 65, so the first strobe that can be taken
 is the one sampled at edge E1 + 66. While the core is in reset:
 
@@ -92,6 +92,11 @@ is the one sampled at edge E1 + 66. While the core is in reset:
   delay 0, frequency words 0);
 - an armed swap is cancelled without setting DONE or CANCELLED;
 - the shadow configuration and the table contents are kept.
+
+A request from the APB side (ARM, CANCEL or an access to a core resource) that is still raised
+when the internal core reset ends is not performed. This happens when ``apb_clk`` stops during
+the reset. The core takes requests again once the APB side has dropped it, which the APB side
+does at its first edges after it sees the flag, so a request is never performed twice.
 
 The APB side learns of a core reset through a flag that the core reset sets asynchronously in
 the APB domain, so it is seen even while ``apb_clk`` is stopped. The flag reaches the APB
@@ -106,29 +111,37 @@ edges that occur. Software must see CORE_READY = 1 before it uses a core resourc
 
 With ``test_mode`` at 1 the core reset's synchronizer is bypassed, and the first strobe that can
 be taken after the reset is the one sampled at edge E1 + 64. The start of the reset, at edge
-E0 + 1, is the same in both modes.
+E0 + 2, is the same in both modes.
 
 An APB access to a core resource that is waiting for the core when ``core_rst_n`` falls either
 completes with PSLVERR or completes normally with a value that the core held no later than edge
-E0; which of the two is free. A table write in that position may or may not have taken effect; it is
+E0 + 1; which of the two is free. A table write in that position may or may not have taken effect; it is
 never performed in part.
 
 APB reset
 ~~~~~~~~~
 
+Let F0 be the first ``apb_clk`` edge after ``apb_rst_n`` falls. The synchronized reset is
+registered twice before it reaches the APB logic, so the APB side still runs normally at edges
+F0 and F0 + 1: a transfer that completes at one of them takes effect. From edge F0 + 2 the APB
+side is in reset. ``apb_pready``, ``apb_pslverr`` and ``apb_prdata`` are 0 from just after
+F0 + 1 until the reset ends, and no transfer is taken.
+
 Let F1 be the first ``apb_clk`` edge at which ``apb_rst_n`` is sampled high. An access whose
-setup phase is sampled at edge F1 + 2 or later is served normally. An access whose setup phase
-is sampled at F1 + 1 or earlier has no effect. It either ends with PSLVERR or is never
-answered, so that the master must time it out; which of the two is free. While the APB side is in
-reset ``apb_pready``, ``apb_pslverr`` and ``apb_prdata`` are 0 and no transfer is taken. With
-``test_mode`` at 1 the APB reset's synchronizer is bypassed, and an access whose setup phase is
-sampled at edge F1 or later is served normally, while one set up earlier has no effect.
+setup phase is sampled at edge F1 + 4 or later is served normally. An access whose setup phase
+is sampled at F1 + 3 or earlier has no effect. It either ends with PSLVERR or is never
+answered, so that the master must time it out; which of the two is free. With ``test_mode`` at
+1 the APB reset's synchronizer is bypassed, and an access whose setup phase is sampled at edge
+F1 + 2 or later is served normally, while one set up earlier has no effect. The start of the
+reset, at edge F0 + 2, is the same in both modes.
 
 An APB reset clears the shadow configuration, SWAP_AT and ARMED. The core keeps running on its
 active configuration. A swap that the core has already accepted (see `Configuration swap`_) is
 not cancelled by an APB reset and completes as programmed. An ARM whose transfer
-completes less than 8 ``apb_clk`` cycles before ``apb_rst_n`` falls may or may not be accepted by
-the core. A table access
+completes less than 8 ``apb_clk`` cycles before ``apb_rst_n`` falls, or at edge F0 or F0 + 1, may
+or may not be accepted by the core. Software cannot cancel a swap that the core accepted before
+an APB reset, because ARMED reads 0 for it, and it learns the outcome from STATUS.DONE and
+SWAP_SAMPLE. A table access
 that is waiting for the core when the APB reset begins is dropped; a table write in that
 position may or may not take effect, and is never performed in part.
 
@@ -250,7 +263,12 @@ The configuration is the 16 slot words, TERM_SEL, FCW0 to FCW3 and DELAY. Softwa
 the shadow registers, writes SWAP_AT and then COMMAND.ARM. When the arm reaches the core, the
 core copies the shadow and SWAP_AT in one load, so later APB writes and an APB reset cannot
 change that swap. The core accepts the arm at most 8 ``apb_clk`` cycles after the ARM write
-completes.
+completes. The one exception follows an APB reset, which clears ARMED while a swap that the core
+accepted earlier is still on its way. The core keeps that swap's configuration until its sample
+S has left the output register at edge t0(S) + 21, and accepts a new arm no earlier than the
+edge after that one and at most 8 ``apb_clk`` cycles after the later of that edge and the ARM
+write's completion. ARMED reads 1 meanwhile. The two swaps therefore never mix, and each one's
+sample S is found as below from the time at which the core accepts it.
 
 The swap sample S is the first sample taken after the core has accepted the arm whose number n
 satisfies (n - SWAP_AT) mod 2\ :sup:`32` < 2\ :sup:`31`. Sample S and every later sample use the
@@ -389,12 +407,17 @@ Requests that meet
      - PSLVERR, no effect
    * - CANCEL racing the swap sample
      - either DONE or CANCELLED, never both; SWAP_SAMPLE and STATUS say which
+   * - ARM after an APB reset, while a swap accepted before it is still on its way
+     - the new arm waits until that swap's sample S has left the output register; the earlier
+       swap completes with DONE, and the two configurations never mix
+   * - request still raised when a core reset ends (``apb_clk`` stopped)
+     - not performed; the core waits until the APB side has dropped it
    * - STATUS bit set by the core in the cycle in which software clears it
      - the set wins and the bit reads 1
    * - core resource accessed while the core is in reset
      - PSLVERR at once, no effect
    * - APB access in the first cycle after the APB reset
-     - served when its setup phase is at edge F1 + 2 or later (F1 with ``test_mode`` at 1)
+     - served when its setup phase is at edge F1 + 4 or later (F1 + 2 with ``test_mode`` at 1)
    * - sample in the first cycle after the core reset
      - the strobe sampled at edge E1 + 66 is taken as sample 0 with phase 0 (E1 + 64 with
        ``test_mode`` at 1)

@@ -50,15 +50,19 @@ Resets
 
 Each domain has its own active-low reset. It is asserted asynchronously and released through a
 two-stage synchronizer in its own domain. All other registers reset synchronously, because no
-ASAP7 scan flop has an asynchronous reset. Wherever gated registers have a reset, the clock
+ASAP7 scan flop has an asynchronous reset. The synchronizer's output falls at any time, so in
+each domain it passes two plain registers before it reaches a synchronous reset, a clock gate
+enable, a memory control or an output. A reset that falls inside a register's setup window can
+then leave only the first of them undecided, and the logic behind sees both edges of its reset
+on its clock. Wherever gated registers have a reset, the clock
 gate's enable is ORed with the domain's reset, or a reset held while no sample arrives would not
 reach them. The cycle-exact rules are in the interface note, section Resets.
 
 Core reset alone
-  The synchronized reset is registered once more before it fans out to about 7,600 registers,
-  so that this net has a whole cycle. The core therefore still runs normally at the first
-  ``core_clk`` edge after ``core_rst_n`` falls, and is in reset from the next edge. The core
-  discards the samples in flight and clears the sample counter, the phase accumulators, the
+  The synchronized reset is registered twice before it fans out to about 7,600 registers, so
+  that this net has a whole cycle and its assertion is timed. The core therefore still runs
+  normally at the first two ``core_clk`` edges after ``core_rst_n`` falls, and is in reset from
+  the third. The core discards the samples in flight and clears the sample counter, the phase accumulators, the
   delay-line fill count, STATUS, SWAP_SAMPLE, the frame slot and the active configuration. An
   armed swap is dropped without setting DONE or CANCELLED. The shadow, the table contents and the
   delay-line words are kept. The internal reset is held 64 cycles after its synchronizer releases,
@@ -66,13 +70,20 @@ Core reset alone
   asynchronously, which works with ``apb_clk`` stopped. The flag passes a synchronizer, so an
   access to a core resource that starts just after ``core_rst_n`` falls may still complete
   normally. Once the flag is in force, COMMAND.CORE_READY reads 0 and every access to a core
-  resource ends at once with PSLVERR. The APB registers and the shadow stay usable. The interface
-  note, section Core reset, gives the edges.
+  resource ends at once with PSLVERR. The APB registers and the shadow stay usable. The core
+  comes out of reset with each handshake marked as already served, so a request that is still
+  raised then (because ``apb_clk`` is stopped, for example) is not performed again. The core
+  takes a new request only after the APB side has dropped the old one, which it does once it
+  sees the flag. The interface note, section Core reset, gives the edges.
 
 APB reset alone
-  The APB side clears the shadow, SWAP_AT, ARMED and its handshakes. The core keeps running on
-  its active configuration, and a swap it has already accepted completes as programmed. A table
-  access waiting for the core is dropped and is never performed in part.
+  The APB side runs normally at the first two ``apb_clk`` edges after ``apb_rst_n`` falls and is
+  in reset from the third, for the reason given above. It clears the shadow, SWAP_AT, ARMED and
+  its handshakes. The core keeps running on its active configuration, and a swap it has already
+  accepted completes as programmed. The pending bank stays in use until that swap's last stage
+  has switched, so an ARM written after the APB reset waits in the core until then and the two
+  configurations never mix. A table access waiting for the core is dropped and is never
+  performed in part.
 
 The accumulators and the delay line are never touched by a swap or by any APB action. Only the
 core reset clears the accumulators, which gives the reference model a defined start.
@@ -228,7 +239,10 @@ Configuration and swap
 - The shadow (16 slot words, TERM_SEL, FCW0 to FCW3, DELAY) and SWAP_AT sit in the APB domain.
   Software writes them and then COMMAND.ARM. While armed, writes to them end with PSLVERR.
 - When the arm reaches the core, the core copies the shadow and SWAP_AT into the pending bank in
-  one qualified load. From then on the swap does not depend on the APB domain.
+  one qualified load. From then on the swap does not depend on the APB domain. The core holds
+  the pending bank until S has left the output register, after the last stage has loaded from
+  it, and takes no other arm before then. Only an APB reset, which clears ARMED but not the
+  core's swap, lets software raise a new ARM in that time. That arm waits in the core.
 - A 32-bit counter numbers the taken samples. The swap sample S is the first one, after the arm
   is accepted, with (n - SWAP_AT) mod 2^32 < 2^31. S carries a swap tag through the pipeline,
   and each stage loads its part of the active configuration from the pending bank when S
