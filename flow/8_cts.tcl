@@ -51,8 +51,9 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root \
 
 # MEMORY CLOCKS ON THE REGISTER TREE
 # Each memory gets a buffer of its own at the nearest row to its pin. The buffer joins the
-# tree on the branch nearest to it at a set height above the registers, so that its short
-# extra wire leaves the branch's timing as it was.
+# tree on the nearest branch at a set height above the registers that no other memory uses,
+# so that its short extra wire leaves the branch's timing as it was. Five memories on one
+# branch made its registers 50 ps late.
 proc is_buffer {inst} {
   return [string match BUF* [[$inst getMaster] getName]]
 }
@@ -97,6 +98,7 @@ foreach entry $memory_clocks {
 detailed_placement
 
 set memory_report [open $reports/memory_clocks.rpt w]
+set joined {}
 foreach entry $memory_buffers {
   lassign $entry buffer pin root_net
   if {![string match *dbInst* $buffer]} {
@@ -107,7 +109,7 @@ foreach entry $memory_buffers {
   lassign [center [$buffer getBBox]] buffer_x buffer_y
   set nearest ""
   foreach inst [array names height] {
-    if {$height($inst) != $memory_join_height} {
+    if {$height($inst) != $memory_join_height || [lsearch -exact $joined $inst] >= 0} {
       continue
     }
     lassign [center [$inst getBBox]] x y
@@ -118,8 +120,9 @@ foreach entry $memory_buffers {
     }
   }
   if {$nearest eq ""} {
-    error "no tree buffer of height $memory_join_height below [$root_net getName]"
+    error "no free tree buffer of height $memory_join_height below [$root_net getName]"
   }
+  lappend joined $nearest
   set input [$buffer findITerm A]
   $input disconnect
   $input connect [[$nearest findITerm Y] getNet]
