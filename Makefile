@@ -151,7 +151,8 @@ picture-doc: $(BUILD)/13_final.odb flow/picture.tcl
 # The whole sign-off on the final layout, then the project's own checks, each with its
 # bad-input test. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 SIGNOFF_FLAGS ?=
-OWN_CHECKS := check-floorplan check-floorplan-test scan-shift scan-shift-test xcheck xcheck-test vt-share vt-share-test
+OWN_CHECKS := check-floorplan check-floorplan-test scan-shift scan-shift-test xcheck xcheck-test vt-share vt-share-test \
+	reset-stages reset-stages-test
 
 .PHONY: signoff own-checks
 signoff: final gds views

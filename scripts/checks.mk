@@ -78,3 +78,22 @@ vt-share-test:
 	else \
 		echo 'the check passed a layout with too many SLVT cells'; exit 1; \
 	fi
+
+# RESET STAGES
+RESET_DIR := $(CHECKS_BUILD)/reset
+
+.PHONY: reset-stages reset-stages-test
+reset-stages: $(CELL_PINS) $(CHECK_NETLIST)
+	python3 scripts/check_reset_stages.py --netlist $(CHECK_NETLIST) --pins $(CELL_PINS)
+
+# The check must fail on a copy whose APB reset skips its first register.
+reset-stages-test: $(CELL_PINS) $(CHECK_NETLIST)
+	mkdir -p $(RESET_DIR)
+	python3 scripts/check_reset_stages.py --netlist $(CHECK_NETLIST) --pins $(CELL_PINS) \
+		--skip-stage $(RESET_DIR)/skipped_stage.v > $(RESET_DIR)/skipped_stage.log 2>&1; \
+	status=$$?; cat $(RESET_DIR)/skipped_stage.log; \
+	if [ $$status -ne 0 ] && grep -q 'FAIL  APB synchronizer reaches' $(RESET_DIR)/skipped_stage.log; then \
+		echo 'the check refused the netlist with one reset register'; \
+	else \
+		echo 'the check passed a netlist with one reset register'; exit 1; \
+	fi
