@@ -9,7 +9,8 @@ listed, and the specification carries the fixes. Runs named ``test=...`` are tes
 the sign-off bench check, and the other runs are those of the run records.
 
 Rows C1 to C15 are changes that the design makes against the reviewed plan. They are listed here
-so that the next review sees them.
+so that the next review sees them. Rows R1 to R3 are cases from a second read of the plan, again by
+reading alone, each of which held for the plan. Each was then run on the design as built.
 
 .. list-table::
    :header-rows: 1
@@ -258,3 +259,38 @@ so that the next review sees them.
      - change
      - The abstract obstructs every layer that the block uses over the whole outline.
      - ``make views`` on route-3, integration notes
+   * - R1
+     - A swap X is pending in the core when ``apb_rst_n`` pulses. The APB reset clears ARMED, and
+       software writes configuration Y and arms again. In the plan the core copies Y into the one
+       pending bank, so if Y arrives while sample S of X is in the pipeline, the early stages run
+       X and the late stages Y, and if Y arrives earlier X is lost without status.
+     - serious
+     - Already handled in the design. The core keeps the pending bank busy from the copy until
+       S has left the output register, after the last stage has loaded from it, and accepts no
+       arm before then. Y waits in the core, ARMED reads 1 meanwhile, and X ends with DONE. The
+       interface now states this wait, which its 8-cycle acceptance bound did not allow for.
+     - ``test=apb_reset``
+   * - R2
+     - The reset synchronizer's output falls asynchronously. In the plan it feeds synchronous
+       resets and clock gate enables directly, so a fall inside a setup window leaves registers,
+       gate enables and memory controls partly reset, late or undecided, and timing checks only
+       the release. In the design the core's reset had one register after the synchronizer, and
+       the APB side had none: its output reached 467 register inputs, 23 clock gate enables and
+       34 output ports.
+     - serious
+     - Fixed. In each domain the synchronizer output passes two plain registers, and only the
+       second feeds the logic, gate enables and outputs. The core is in reset from E0 + 2 and
+       the APB side from F0 + 2, and APB accesses are served from F1 + 4. A netlist check holds
+       the synchronizer outputs to those registers.
+     - ``make reset-stages`` on the synthesized and final netlists, ``test=core_reset``,
+       ``test=apb_reset``
+   * - R3
+     - ``apb_clk`` stops with ARM raised and accepted, and ``core_rst_n`` pulses. The core clears
+       its side, leaves reset 64 cycles later, finds ARM still raised and would take it as new,
+       copy the shadow again and swap before ``apb_clk`` returns. The plan relies on the sticky
+       flag, which nothing in the core waits for.
+     - serious
+     - Already handled in the design. The core comes out of reset with each handshake marked as
+       served, so a request still raised is ignored until the APB side drops it, which it does
+       once it sees the flag. The interface now states this.
+     - ``test=core_reset``
