@@ -142,8 +142,8 @@ completes less than 8 ``apb_clk`` cycles before ``apb_rst_n`` falls, or at edge 
 or may not be accepted by the core. Software cannot cancel a swap that the core accepted before
 an APB reset, because ARMED reads 0 for it, and it learns the outcome from STATUS.DONE and
 SWAP_SAMPLE. A table access
-that is waiting for the core when the APB reset begins is dropped; a table write in that
-position may or may not take effect, and is never performed in part.
+that is still waiting for the core at edge F0 + 2 is dropped. A table write in that position
+may or may not take effect, and is never performed in part.
 
 Samples
 -------
