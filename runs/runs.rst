@@ -117,3 +117,21 @@ memories.
      - 0 router markers, drc pass
      - 56,344, 8,346 um2
      - Whole sign-off on the frozen RTL
+   * - cts-4
+     - clock tree, reset stages netlist
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - 48,564 synthesized
+     - Reset stages and the second review's cases (stopped at a 57.7 ps register spread)
+   * - route-4, signoff-5
+     - routed, whole sign-off after the reset stages
+     - +38.4 (sign-off), +33.9 (flow)
+     - 0
+     - +4.0 (sign-off)
+     - 0
+     - 0 router markers, drc pass
+     - 56,646, 8,328 um2
+     - Reset stages and the second review's cases
