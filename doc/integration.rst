@@ -2,8 +2,8 @@ Galaxite-PIMB integration notes
 ===============================
 
 Galaxite-PIMB is one flat ASAP7 hard macro, level ``pimb``, with a 1.0 GHz ``core_clk``, an APB3
-slave on a 100 MHz ``apb_clk`` and ten SRAMs. The whole sign-off command passed on the frozen
-RTL and the routed layout (run signoff-3). Figures name the view or run they come from. Port
+slave on a 100 MHz ``apb_clk`` and ten SRAMs. The whole sign-off command passed on the current
+RTL and the routed layout (run signoff-5). Figures name the view or run they come from. Port
 behaviour and cycle rules are in the interface note (Galaxite-PIMB interface), and we do not
 repeat them here.
 

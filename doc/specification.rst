@@ -323,9 +323,10 @@ utilization and 1.6:1 aspect:
    die            core and 2.16 um (eight rows) on each side             =  213.84 x 135.27 um
 
 The outline is 213.84 x 135.27 um for the die and 209.52 x 130.95 um for the core, with the long
-edge south. The RTL is frozen at commit ada453f ("Build the reset bypass from kit cells"), and the outline
-with it: the floorplan now places every netlist in these fixed figures rather than sizing the
-core from the netlist's area. The frozen netlist (6,983.5 um2) fills it to 45.9 % at the
+edge south. The RTL was frozen at commit ada453f ("Build the reset bypass from kit cells"), and the
+outline with it: the floorplan now places every netlist in these fixed figures rather than sizing
+the core from the netlist's area. The one RTL change since, two reset registers in each domain,
+left the outline as it was. The frozen netlist (6,983.5 um2) fills it to 45.9 % at the
 floorplan. After routing, 56,584 cells (taps, fill and memories aside) fill
 51.2 % of the core (run route-1). Outside the two memory blocks (2,257 and 5,929 um2, channels
 and gaps included) the synthesized cells fill 7,014.5 / 19,250 = 36 % of the area, which leaves
