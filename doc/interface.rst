@@ -292,8 +292,11 @@ APB registers
 The slave is APB3. Addresses are byte addresses of 32-bit words; ``apb_paddr[1:0]`` are ignored.
 Registers in the APB domain, COMMAND included, and unmapped addresses complete in the first
 access cycle. Core resources insert wait states while the request crosses to ``core_clk`` and
-back (at most 12 ``apb_clk`` cycles).
-Reserved bits read 0 and are ignored on write.
+back (at most 12 ``apb_clk`` cycles while ``core_clk`` runs). If ``core_clk`` stops during such
+an access, the access waits until it runs again and then completes as it would have, and a read
+returns a value that the register held at a core edge between the setup and the completion.
+``apb_pready``, ``apb_pslverr`` and ``apb_prdata`` are 0 in every cycle except the last cycle of
+a transfer. Reserved bits read 0 and are ignored on write.
 
 .. list-table::
    :header-rows: 1
