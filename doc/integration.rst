@@ -47,7 +47,7 @@ sign-off on them.
      - ``views``
 
 The netlist, LEF and SDC are written in the same session as ``pimb.def``. The sign-off report of
-signoff-3 records the hashes of ``pimb.def`` and ``pimb.gds``, and the files in the build folder
+signoff-5 records the hashes of ``pimb.def`` and ``pimb.gds``, and the files in the build folder
 match them. The ``gds`` target also writes the KLayout technology file ``pimb.lyt`` beside the
 stream.
 
@@ -134,37 +134,37 @@ Each pair is ``VSS`` to the west and ``VDD`` to the east, 0.384 um apart, ten pa
 kit M8 runs horizontal and M9 vertical. The chip's M8 straps cross the ten pairs at right angles
 and land on them with V7 vias, and its M9 feeds the M8.
 
-The block's static drop is its own, measured from the M7 pins (runs ir-1 and signoff-3):
+The block's static drop is its own, measured from the M7 pins (run signoff-5):
 
 ========================  =========================================================
 item                      value
 ========================  =========================================================
-power                     83.6 mW, workload traffic window, TT, 0.7 V (estimate)
-current                   about 119 mA per rail (83.6 mW / 0.7 V)
-drop on ``VDD``           2.25 % (15.7 mV) at (31.5, 132.6) um, limit 3 % (21 mV)
-drop on ``VSS``           2.29 % (16.0 mV) at (31.5, 90.2) um, limit 3 % (21 mV)
+power                     83.7 mW, workload traffic window, TT, 0.7 V (estimate)
+current                   about 120 mA per rail (83.7 mW / 0.7 V)
+drop on ``VDD``           2.24 % (15.7 mV) at (31.5, 132.6) um, limit 3 % (21 mV)
+drop on ``VSS``           2.21 % (15.5 mV) at (31.5, 90.2) um, limit 3 % (21 mV)
 ========================  =========================================================
 
 The worst points lie beside the north-west table block. Both figures are estimates, because the
 memories' power is the specification's 3 mW and 2 mW per macro (the memories account for 54.5 mW
 of the total). The IR check held the whole length of every M7 strap at the ideal supply. The drop
 in the chip's M8 and M9, and along the M7 straps between the chip's M8 crossings, is therefore
-in the chip's budget and adds to the block's 2.29 % (the design review, finding B2, and the
+in the chip's budget and adds to the block's 2.24 % (the design review, finding B2, and the
 specification, section Power grid and IR drop).
 
 Routing layers and obstructions
 -------------------------------
 
 The block routes signals on M2 to M7 and its clock tree on M4 to M7. The sign-off report of
-signoff-3 gives no wire on M1 and none above M7:
+signoff-5 gives no wire on M1 and none above M7:
 
 =====  ============  =====  ============
 layer  wire (um)     layer  wire (um)
 =====  ============  =====  ============
-M2     60,319        M6     37,333
-M3     99,846        M7     26,581
-M4     74,364        M8     0
-M5     63,869        M9     0
+M2     60,171        M6     40,053
+M3     100,355       M7     28,740
+M4     73,767        M8     0
+M5     62,831        M9     0
 =====  ============  =====  ============
 
 A read of ``build/pimb/final/pimb.gds`` also finds no shape above M7.
@@ -189,7 +189,7 @@ Clocks
 pin            period, func    shift       pin capacitance, SS and FF models
 =============  ==============  ==========  ==================================
 ``core_clk``   1.0 ns          10 ns       2.5 fF, 3.0 fF
-``apb_clk``    10 ns           10 ns       7.8 fF, 8.3 fF
+``apb_clk``    10 ns           10 ns       7.2 fF, 7.7 fF
 =============  ==============  ==========  ==================================
 
 The two clocks are asynchronous. Every crossing inside the block passes a two-stage synchronizer
@@ -208,45 +208,45 @@ Insertion delay, from the clock pin to the registers:
      - clock-tree path in the model, least to greatest (rise, 20 ps input slew)
    * - ``core_clk``
      - SS
-     - 216.2 ps
-     - 181.5 to 226.8 ps
+     - 215.0 ps
+     - 174.2 to 232.3 ps
    * - ``core_clk``
      - TT
-     - 161.1 ps
+     - 160.0 ps
      - no model
    * - ``core_clk``
      - FF
-     - 129.9 ps
-     - 111.7 to 139.6 ps
+     - 128.6 ps
+     - 109.2 to 136.4 ps
    * - ``apb_clk``
      - SS
-     - 123.4 ps
-     - 92.6 to 110.5 ps
+     - 120.1 ps
+     - 86.6 to 109.5 ps
    * - ``apb_clk``
      - TT
-     - 90.7 ps
+     - 88.2 ps
      - no model
    * - ``apb_clk``
      - FF
-     - 72.5 ps
-     - 57.5 to 69.2 ps
+     - 70.5 ps
+     - 54.0 to 69.0 ps
 
-The sign-off report of signoff-3 gives a tree skew of 30.7 ps and a clock-pin slew of 30.9 ps at
-TT (limit 60 ps). The registers on port paths lie within 16.7 ps of the mean on ``core_clk`` and
-5.4 ps on ``apb_clk`` at SS, against limits of 50 ps and 500 ps. The flow's own timer, with
-derates, puts the ``core_clk`` registers at 218.7 to 250.8 ps late at SS and 110.1 to 129.5 ps
+The sign-off report of signoff-5 gives a tree skew of 38.1 ps and a clock-pin slew of 32.2 ps at
+TT (limit 60 ps). The registers on port paths lie within 17.1 ps of the mean on ``core_clk`` and
+8.8 ps on ``apb_clk`` at SS, against limits of 50 ps and 500 ps. The flow's own timer, with
+derates, puts the ``core_clk`` registers at 217.1 to 256.5 ps late at SS and 111.2 to 128.2 ps
 early at FF (``build/pimb/reports/13_final/clocks.rpt``).
 
 The port delays of the block's constraints count from the mean arrival, not from the clock pin.
 A carrier that reaches its pin 400 ps after the block's registers see the clock edge meets the
 budget, so the chip clocks the neighbours' port registers in step with the block's registers.
 The chip's tree therefore balances ``core_clk`` at the macro pin against an insertion delay of
-about 216 ps at SS, and ``apb_clk`` against about 123 ps. With the models in the chip's timer this
+about 215 ps at SS, and ``apb_clk`` against about 120 ps. With the models in the chip's timer this
 follows by itself, because the models carry the tree as clock-tree-path arcs.
 
-The models give a minimum period of 972.1 ps for ``core_clk`` at SS and 564.2 ps at FF, and of
-934.1 ps and 508.6 ps for ``apb_clk``. The 972.1 ps is the 1 ns period less the worst setup
-slack of 27.9 ps that the flow's timer found in the session that wrote the SS model.
+The models give a minimum period of 966.1 ps for ``core_clk`` at SS and 564.4 ps at FF, and of
+694.1 ps and 381.4 ps for ``apb_clk``. The 966.1 ps is the 1 ns period less the worst setup
+slack of 33.9 ps that the flow's timer found in the session that wrote the SS model.
 
 Port timing budgets
 -------------------
@@ -296,13 +296,13 @@ clock edge at the pin, not from the mean arrival.
 
 The block was signed off with a ``BUFx4_ASAP7_75t_L`` driving every input, clocks included, and
 4 fF on every output. The models cover other drivers and loads within their tables, up to
-92.16 fF on an output and about 311 to 320 ps of input slew. At zero slew the SS model asks at
-most 174.6 ps of setup and 115.7 ps of hold at a carrier pin, against the clock pin, and the
-basis outputs switch 299.7 to 421.4 ps after the clock pin with 4 fF on them.
+92.16 fF on an output and about 312 to 320 ps of input slew. At zero slew the SS model asks at
+most 134.8 ps of setup and 130.1 ps of hold at a carrier pin, against the clock pin, and the
+basis outputs switch 288.5 to 396.4 ps after the clock pin with 4 fF on them.
 
 In ``pimb.sdc`` the port delays refer to the clock pin of one register near the mean arrival,
-``u_datapath.g_nco[2].u_nco.phase[0]$_DFF_P_/CLK`` for ``core_clk`` and
-``u_apb.u_access.q[0]$_DFF_P_/CLK`` for ``apb_clk``.
+``u_datapath.u_rank_a.g_multiplier[1].u_multiplier.a_i[7]$_DFF_P_/CLK`` for ``core_clk`` and
+``u_apb.u_access.q[12]$_DFF_P_/CLK`` for ``apb_clk``.
 
 Resets
 ------
@@ -344,20 +344,20 @@ the synchronizers.
 =====================================  ============  ======  ===========
 chains                                 clock         length  polarity
 =====================================  ============  ======  ===========
-0, 2, 3, 4, 6, 7, 8, 10, 11, 12, 14    ``core_clk``  473     inverting
-1, 5, 9, 13                            ``core_clk``  474     direct
-15                                     ``apb_clk``   518     direct
+0, 2, 3, 5, 6, 8, 9, 11, 12, 14        ``core_clk``  473     inverting
+1, 4, 7, 10, 13                        ``core_clk``  474     direct
+15                                     ``apb_clk``   520     direct
 =====================================  ============  ======  ===========
 
 The lengths are from the scan stitching report
-(``build/pimb/reports/6_scan_stitch/scan_chains.rpt``), 7,617 flops in all. The chains were
+(``build/pimb/reports/6_scan_stitch/scan_chains.rpt``), 7,620 flops in all. The chains were
 stitched from each flop's inverted output (QN) to the next flop's scan input, since ASAP7 flops
 have no true output. Each hop inverts, so a chain of odd length shows at ``scan_out`` the
 complement of what entered ``scan_in``. The tester compares the 473-flop chains against the
 inverted stream and the others directly. Within a chain neighbouring cells hold opposite
 polarities, so a pattern generator takes each cell's polarity from the traced netlist. The scan
 shift simulation on ``build/pimb/final/pimb.v`` traced the same lengths and polarities and shifted
-1,010 to 1,100 bits through every chain with no mismatch.
+1,010 to 1,104 bits through every chain with no mismatch.
 
 Both clocks run at 10 ns in shift. Both resets must be asserted while ``test_mode`` changes, the
 chains shift with the resets released, and the resets change only while ``scan_en`` is 0 (the
@@ -375,8 +375,8 @@ shift, and checks every chain on the final netlist. The interface note, section
 Ports, states the behaviour with ``test_mode`` at 1 and ``scan_en`` at 0. The sign-off timed two
 modes, ``func`` and ``shift``, and capture cycles were not timed as a mode of their own. Neither
 ``scan_en`` nor ``test_mode`` is timed as a switching signal, because both are held constant in
-each mode. The models hold no arc for either (``scan_en`` presents 11.3 fF at SS, ``test_mode``
-2.6 fF).
+each mode. The models hold no arc for either (``scan_en`` presents 11.8 fF at SS, ``test_mode``
+2.9 fF).
 
 Timing models
 -------------
@@ -400,11 +400,11 @@ the chip's own drivers and loads. They do not cover:
 - the ``shift`` mode and capture cycles (``scan_en`` and ``test_mode`` are held at 0 and have no
   arcs),
 - the TT corner, since no typical model is written,
-- power, since the models hold no power tables (the sign-off figure is 83.6 mW at TT),
+- power, since the models hold no power tables (the sign-off figure is 83.7 mW at TT),
 - ``apb_paddr[1:0]``, which nothing reads (the interface ignores the byte address bits).
 
 The early clock-to-output times stand in timing groups marked with an ``sdf_cond``, beside the
-late ones. The ``area`` in the models, 13,849.5 um2, is not the outline's 28,926.1 um2. Where the
+late ones. The ``area`` in the models, 13,831.7 um2, is not the outline's 28,926.1 um2. Where the
 chip needs more than the models give, for instance shift timing, it times the block flat from
 ``pimb.v`` and a SPEF file, with ``pimb.sdc`` for ``func`` or the shift constraints of this
 repository (``constraints/shift.sdc``). The kit has one set of RC rules, so ``pimb_slow.spef`` and
@@ -442,8 +442,8 @@ What the chip provides
 Checks and their limits
 -----------------------
 
-The whole sign-off of signoff-3 passed at SS, TT and FF in both modes, with +35.2 ps of setup
-slack at SS and +5.7 ps of hold slack at FF. DRC ran the flow's deck on 62 of the die's 308
-windows and did not judge 18,564 markers in 15 rules that stock blocks also break. ASAP7 has no
+The whole sign-off of signoff-5 passed at SS, TT and FF in both modes, with +38.4 ps of setup
+slack at SS and +4.0 ps of hold slack at FF. DRC ran the flow's deck on 62 of the die's 308
+windows and did not judge 18,819 markers in 15 rules that stock blocks also break. ASAP7 has no
 LVS deck, so LVS traced metal and vias to the cells' pins. The kit has no antenna rules, and the
 LEF carries no antenna data.
