@@ -296,7 +296,8 @@ back (at most 12 ``apb_clk`` cycles while ``core_clk`` runs). If ``core_clk`` st
 an access, the access waits until it runs again and then completes as it would have, and a read
 returns a value that the register held at a core edge between the setup and the completion.
 ``apb_pready``, ``apb_pslverr`` and ``apb_prdata`` are 0 in every cycle except the last cycle of
-a transfer. Reserved bits read 0 and are ignored on write.
+a transfer. The master holds every transfer until ``apb_pready`` is 1, as APB3 requires, except
+where this note tells it to time a transfer out. Reserved bits read 0 and are ignored on write.
 
 .. list-table::
    :header-rows: 1
