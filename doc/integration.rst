@@ -404,7 +404,8 @@ the chip's own drivers and loads. They do not cover:
 - ``apb_paddr[1:0]``, which nothing reads (the interface ignores the byte address bits).
 
 The early clock-to-output times stand in timing groups marked with an ``sdf_cond``, beside the
-late ones. The ``area`` in the models, 13,831.7 um2, is not the outline's 28,926.1 um2. Where the
+late ones. The ``area`` in the models is the die's 28,926.1 um2, which the views stage writes in
+place of the cells' 13,831.7 um2 that the model writer gives. Where the
 chip needs more than the models give, for instance shift timing, it times the block flat from
 ``pimb.v`` and a SPEF file, with ``pimb.sdc`` for ``func`` or the shift constraints of this
 repository (``constraints/shift.sdc``). The kit has one set of RC rules, so ``pimb_slow.spef`` and
