@@ -199,9 +199,9 @@ reading alone, each of which held for the plan. Each was then run on the design 
        APB logic through a two-stage synchronizer, so the access can still see CORE_READY = 1,
        and the plan gave it no outcome.
      - change
-     - The flag is in force from the third ``apb_clk`` edge after ``core_rst_n`` falls. An access
+     - The flag is in force from the third ``apb_clk`` edge after ``core_clk`` edge E0. An access
        that starts earlier may complete normally, and one that is waiting for the core when the
-       reset begins ends with PSLVERR.
+       reset begins ends with PSLVERR or completes with a value held no later than E0 + 1.
      - ``test=core_reset``
    * - C9
      - The plan set DONE when the last stage had switched, which names no edge, so DONE, LATE and

@@ -100,8 +100,9 @@ does at its first edges after it sees the flag, so a request is never performed 
 
 The APB side learns of a core reset through a flag that the core reset sets asynchronously in
 the APB domain, so it is seen even while ``apb_clk`` is stopped. The flag reaches the APB
-logic through a two-stage synchronizer, so it is in force from the third ``apb_clk`` edge after
-``core_rst_n`` falls; an access to a core resource that starts earlier may complete normally.
+logic through a two-stage synchronizer. The flag is set just after ``core_clk`` edge E0, so it is
+in force from the third ``apb_clk`` edge after E0; an access to a core resource that starts
+earlier may complete normally.
 While the flag is set,
 COMMAND.CORE_READY reads 0, ARMED reads 0, and every access to a core resource (table, STATUS,
 SAMPLE_COUNT, SWAP_SAMPLE, ARM, CANCEL), writes to SAMPLE_COUNT and SWAP_SAMPLE included,
