@@ -135,3 +135,21 @@ memories.
      - 0 router markers, drc pass
      - 56,646, 8,328 um2
      - Reset stages and the second review's cases
+   * - route-4, signoff-6, signoff-7
+     - whole sign-off after the bench's new stages (commits c3f6b16 and d440ea7)
+     - +38.4 (sign-off)
+     - 0
+     - +4.0 (sign-off)
+     - 0
+     - 0 router markers, drc pass
+     - 56,646, 8,328 um2
+     - Reset stages and the second review's cases (figures as signoff-5)
+   * - mutants-2 to mutants-5, drc-2, drc-3
+     - other draws of mutants and DRC windows on route-4
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - drc pass on two more draws of 62 windows
+     - as route-4
+     - Other draws of mutants and DRC windows

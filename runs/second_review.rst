@@ -104,3 +104,7 @@ What the run did not show:
   answered before E0.
 - Of the outcomes the interface note leaves free, both ARMs at F0 and F0 + 1 were accepted and
   the SAMPLE_COUNT read at an APB reset was cut, so the other branches were not exercised.
+
+Runs ``signoff-6`` and ``signoff-7`` repeated the whole sign-off after the bench gained the
+stages of the record Other draws of mutants and DRC windows (commits c3f6b16 and d440ea7). Both
+gave SIGNOFF PASS with the figures above, and the own checks passed after each.
