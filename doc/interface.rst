@@ -80,9 +80,9 @@ Core reset
 Let E0 be the first ``core_clk`` edge after ``core_rst_n`` falls. The synchronized reset is
 registered twice before it reaches the core's registers, so the core still runs normally at
 edges E0 and E0 + 1: strobes sampled there are taken by the usual rules and outputs due there
-are delivered. From edge E0 + 2 the core is in reset. Let E1 be the first ``core_clk`` edge at which ``core_rst_n`` is sampled
-high. The internal core reset is held until edge E1 + 65, so the first strobe that can be taken
-is the one sampled at edge E1 + 66. While the core is in reset:
+are delivered. From edge E0 + 2 the core is in reset. Let E1 be the first ``core_clk`` edge at
+which ``core_rst_n`` is sampled high. The internal core reset is held until edge E1 + 65, so the
+first strobe that can be taken is the one sampled at edge E1 + 66. While the core is in reset:
 
 - carrier strobes are ignored, and nothing is counted or flagged;
 - the output registers hold zero and ``bas_valid`` is 0;
@@ -102,9 +102,7 @@ The APB side learns of a core reset through a flag that the core reset sets asyn
 the APB domain, so it is seen even while ``apb_clk`` is stopped. The flag reaches the APB
 logic through a two-stage synchronizer. The flag is set just after ``core_clk`` edge E0, so it is
 in force from the third ``apb_clk`` edge after E0; an access to a core resource that starts
-earlier may complete normally.
-While the flag is set,
-COMMAND.CORE_READY reads 0, ARMED reads 0, and every access to a core resource (table, STATUS,
+earlier may complete normally. While the flag is set, COMMAND.CORE_READY reads 0, ARMED reads 0, and every access to a core resource (table, STATUS,
 SAMPLE_COUNT, SWAP_SAMPLE, ARM, CANCEL), writes to SAMPLE_COUNT and SWAP_SAMPLE included,
 completes without wait states with PSLVERR and has no effect. CORE_READY stays 0 until the
 internal core reset has ended and returns to 1 at most 9 ``apb_clk`` edges later, counting only
@@ -116,8 +114,8 @@ E0 + 2, is the same in both modes.
 
 An APB access to a core resource that is waiting for the core when ``core_rst_n`` falls either
 completes with PSLVERR or completes normally with a value that the core held no later than edge
-E0 + 1; which of the two is free. A table write in that position may or may not have taken effect; it is
-never performed in part.
+E0 + 1; which of the two is free. A table write in that position may or may not have taken
+effect, and it is never performed in part.
 
 APB reset
 ~~~~~~~~~
