@@ -413,6 +413,9 @@ Requests that meet
    * - ARM after an APB reset, while a swap accepted before it is still on its way
      - the new arm waits until that swap's sample S has left the output register; the earlier
        swap completes with DONE, and the two configurations never mix
+   * - CANCEL after an APB reset, while a swap accepted before it is still on its way
+     - no effect on that swap, which ends with DONE; a CANCEL written after a new ARM cancels the
+       new arm once the core accepts it
    * - request still raised when a core reset ends (``apb_clk`` stopped)
      - not performed; the core waits until the APB side has dropped it
    * - STATUS bit set by the core in the cycle in which software clears it
