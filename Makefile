@@ -9,6 +9,7 @@ REPORTS := $(BUILD)/reports
 export BUILD_DIR := $(BUILD)
 export NETLIST   := $(SYNTH_NETLIST)
 export SDC_FILE  := constraints/func.sdc
+export CAPTURE_SDC_FILE := constraints/capture.sdc
 export THREADS
 
 COMMON := flow/settings.tcl flow/setup.tcl
@@ -57,7 +58,7 @@ $(BUILD)/7_detail_place.odb: flow/7_detail_place.tcl $(COMMON) $(BUILD)/6_scan_s
 	$(call run_stage,7_detail_place)
 
 # The stages after placement time both corners, SS and FF.
-CORNER_COMMON := flow/settings.tcl flow/corners.tcl flow/reports.tcl
+CORNER_COMMON := flow/settings.tcl flow/corners.tcl flow/reports.tcl $(CAPTURE_SDC_FILE)
 FINAL := $(BUILD)/final
 
 cts: $(BUILD)/8_cts.odb
@@ -77,7 +78,7 @@ $(BUILD)/12_route_repair.odb: flow/12_route_repair.tcl $(CORNER_COMMON) $(BUILD)
 final: $(BUILD)/13_final.odb
 $(BUILD)/13_final.odb: flow/13_final.tcl flow/shift_report.tcl $(CORNER_COMMON) $(BUILD)/12_route_repair.odb
 	$(call run_stage,13_final)
-	SDC_FILE=constraints/shift.sdc $(PNR) flow/shift_report.tcl > $(REPORTS)/13_final/shift.log 2>&1 \
+	SDC_FILE=constraints/shift.sdc CAPTURE_SDC_FILE= $(PNR) flow/shift_report.tcl > $(REPORTS)/13_final/shift.log 2>&1 \
 		|| { tail -n 30 $(REPORTS)/13_final/shift.log; exit 1; }
 	grep '^13_final_shift' $(REPORTS)/13_final/shift.log
 
@@ -102,7 +103,7 @@ $(FINAL)/views.sdc: $(SDC_FILE)
 	grep -v '^set_driving_cell' $(SDC_FILE) > $@
 $(FINAL)/pimb_%.lib: flow/views.tcl $(CORNER_COMMON) $(BUILD)/13_final.odb $(FINAL)/views.sdc
 	mkdir -p $(REPORTS)/views_$*
-	CORNERS=$* SDC_FILE=$(FINAL)/views.sdc \
+	CORNERS=$* SDC_FILE=$(FINAL)/views.sdc CAPTURE_SDC_FILE= \
 		$(PNR) flow/views.tcl > $(REPORTS)/views_$*/views_$*.log 2>&1 \
 		|| { tail -n 30 $(REPORTS)/views_$*/views_$*.log; exit 1; }
 

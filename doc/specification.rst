@@ -91,11 +91,27 @@ core reset clears the accumulators, which gives the reference model a defined st
 Modes
 -----
 
-There are two modes. In ``func`` the clocks run at their periods above and ``scan_en`` and
-``test_mode`` are 0. In ``shift`` both clocks run at 10 ns, ``scan_en`` and ``test_mode`` are 1,
-and ``test_mode`` bypasses the reset synchronizers. Both resets must be asserted while
-``test_mode`` changes, because the handshake state left by the chains has no meaning. The chains
-shift with both resets released, and the resets change only while ``scan_en`` is 0.
+There are three modes, and each is timed on its own:
+
+======== ============= ========= =========== =======================================
+mode     clocks        scan_en   test_mode   resets
+======== ============= ========= =========== =======================================
+func     1 ns, 10 ns   0         0           asynchronous, through the synchronizers
+shift    10 ns, 10 ns  1         1           held released
+capture  10 ns, 10 ns  0         1           pulsed by the tester, around the synchronizers
+======== ============= ========= =========== =======================================
+
+In ``shift`` and ``capture`` ``test_mode`` bypasses the reset synchronizers. Both resets must be
+asserted while ``test_mode`` changes, because the handshake state left by the chains has no
+meaning. The chains shift with both resets released, and the resets change only while
+``scan_en`` is 0, which is in capture cycles.
+
+In capture cycles the flops and clock gates work as in ``func``, at the test clock. The tester
+may pulse ``core_rst_n`` and ``apb_rst_n`` there, to test the reset registers and the clear pins.
+It drives each reset as an input timed to its own clock, with the 40 % port budget, so recovery
+and removal at the synchronizer clear pins and the paths through the bypass into the reset
+registers are timed in ``capture``. The tester pulses one capture clock per cycle, so a path
+from one clock to the other keeps its 2 ns bound and has no hold check, as in ``func``.
 
 Frame grid
 ----------
@@ -444,7 +460,8 @@ hold                      SS and FF (0.77 V, 0 C)
 uncertainty               30 ps setup, 10 ps hold
 ``core_clk``              1.0 ns in ``func``
 ``apb_clk``               10 ns, asynchronous, in ``func``
-both clocks               10 ns in ``shift``
+both clocks               10 ns in ``shift`` and ``capture``
+hold slack                at least +10 ps at sign-off, every mode and corner
 ``car*`` input delay      400 ps (the carrier mixer abuts)
 ``bas*`` output delay     450 ps
 ``apb_*`` delays          4 ns in and out
@@ -480,6 +497,16 @@ which keeps the raw resets that ``test_mode`` passes around the synchronizers ou
 paths. Without these constraints run route-1 missed hold on 474 crossing paths and removal at
 four synchronizer clear pins in ``shift``. We did not pad those paths, which would have taken
 about 2,000 hold buffers on paths that carry no data in ``shift``.
+
+In ``capture`` the crossings keep the same bound and no hold check, and the resets have none.
+Timed with the capture constraints, the layout of run route-4 missed removal at the four
+synchronizer clear pins by up to 40 ps, because the reset pins reach them with little more than a
+port buffer while their clock comes through the tree. The flow's repair times ``capture`` beside
+``func`` since run route-5, and pads those four paths.
+
+The hold target leaves room for the chip, which times eight copies of the block flat. Hold inside
+a block read flat at a top has come out 4 to 6 ps worse than the block alone, and every path into
+a memory rests on its typical-only view.
 
 The workload run prints ``FIGURE latency_cycles`` and ``FIGURE samples_per_kcycle`` (output
 samples per 1,000 cycles at the full carrier rate), which the limits read as

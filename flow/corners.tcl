@@ -2,6 +2,10 @@ source [file join [file dirname [info script]] settings.tcl]
 
 set build_dir $::env(BUILD_DIR)
 set sdc_file  $::env(SDC_FILE)
+set capture_sdc_file ""
+if {[info exists ::env(CAPTURE_SDC_FILE)]} {
+  set capture_sdc_file $::env(CAPTURE_SDC_FILE)
+}
 set_thread_count $::env(THREADS)
 
 # CORNERS
@@ -24,6 +28,7 @@ set corner_libs [dict create \
   fast [concat $fast_libs $macro_libs]]
 
 define_corners {*}$corners
+set scenes $corners
 
 # LIBRARIES
 read_lef $tech_lef
@@ -57,11 +62,30 @@ proc stage_reports {stage} {
   return $folder
 }
 
+# MODES
+# Repair and reports time func in the scenes slow and fast. Once the tree is built, capture
+# joins in scenes of its own, because test_mode opens paths from the reset pins that func
+# does not time. A session for one mode's views leaves CAPTURE_SDC_FILE empty.
+proc read_modes {} {
+  read_sdc -mode func $::sdc_file
+  if {$::capture_sdc_file eq "" || !([info exists ::clock_tree_built] && $::clock_tree_built)} {
+    return
+  }
+  read_sdc -mode capture $::capture_sdc_file
+  foreach corner $::corners {
+    if {[lsearch -exact $::scenes capture_$corner] < 0} {
+      define_scene capture_$corner -mode capture -liberty [dict get $::corner_libs $corner]
+      lappend ::scenes capture_$corner
+    }
+  }
+  set_mode func
+}
+
 # Clock wires are estimated as M5, where the tree's trunks run, instead of the platform's
 # average of 51 ohm/um, which would make the tree look twice as slow as it routes.
 proc load_stage {stage} {
   read_db $::build_dir/$stage.odb
-  read_sdc $::sdc_file
+  read_modes
   source $::platform_dir/setRC.tcl
   set_wire_rc -clock -layer M5
   set_dont_use $::dont_use_cells

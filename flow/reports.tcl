@@ -29,10 +29,10 @@ proc corner_slack {corner side} {
 
 proc report_slack {stage reports} {
   set summary [open $reports/slack.rpt w]
-  foreach corner $::corners {
+  foreach corner $::scenes {
     foreach {side check} {max setup min hold} {
       lassign [corner_slack $corner $side] worst total failing
-      set line [format "%-14s %-5s %-5s worst %8.1f ps  total negative %9.1f ps  failing endpoints %d" \
+      set line [format "%-14s %-12s %-5s worst %8.1f ps  total negative %9.1f ps  failing endpoints %d" \
         $stage $corner $check $worst $total $failing]
       puts $line
       puts $summary $line
@@ -47,7 +47,7 @@ proc report_worst_paths {reports} {
   report_checks -path_delay max -corner slow -group_path_count 5 -format full_clock_expanded \
     -fields {capacitance slew fanout} -digits 1 > $reports/setup.rpt
   set checks [list slow max 20]
-  foreach corner $::corners {
+  foreach corner $::scenes {
     lappend checks $corner min 10
   }
   set report [open $reports/worst_paths.rpt w]
@@ -62,7 +62,7 @@ proc report_worst_paths {reports} {
     }
   }
   close $report
-  foreach corner $::corners {
+  foreach corner $::scenes {
     report_checks -path_delay min -corner $corner -group_path_count 5 -digits 1 \
       -format full_clock_expanded > $reports/hold_$corner.rpt
   }

@@ -16,6 +16,10 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+[[mode]]
+name = "capture"
+sdc = ["constraints/capture.sdc"]
+
 # MEMORIES
 [[macro]]
 name = "fakeram7_256x32"
@@ -43,13 +47,21 @@ reason = "registers are 32-bit words, and the interface ignores the byte address
 scheme = "reset"
 from = ["core_rst_n"]
 to = ["u_core_reset.u_sync.meta", "u_core_reset.u_sync.release_n"]
+modes = ["func", "shift"]
 reason = "the core reset pin, asserted asynchronously and released through two stages"
 
 [[crossing]]
 scheme = "reset"
 from = ["apb_rst_n"]
 to = ["u_apb_reset.meta", "u_apb_reset.release_n"]
+modes = ["func", "shift"]
 reason = "the APB reset pin, asserted asynchronously and released through two stages"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "apb_rst_n"]
+modes = ["capture"]
+reason = "in capture test_mode passes each reset pin around its synchronizer to the reset registers, and the tester drives the pin as an input timed to its clock, so recovery, removal and the register inputs are timed in capture instead"
 
 [[crossing]]
 scheme = "synchroniser"
