@@ -6,7 +6,7 @@ load_stage 11_detail_route
 
 # SETTINGS
 set setup_margin 0              ;# ps
-set hold_margin  3              ;# ps
+set hold_margin  13             ;# ps
 
 foreach {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment

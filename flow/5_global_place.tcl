@@ -10,7 +10,9 @@ foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
-global_placement -timing_driven -density $place_density
+# The multiplier array carries about 1,000 pins in 25 um2. With timing alone the global route
+# left edges over capacity there, so the placer also swells cells where routes crowd.
+global_placement -timing_driven -routability_driven -density $place_density
 global_connect
 
 # CONSTRAINT CHECKS

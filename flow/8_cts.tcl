@@ -20,7 +20,8 @@ set memory_join_height 3        ;# height above the registers of the tree buffer
 set scan_buffers   {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set scan_fanouts   {32 16 16}   ;# loads per buffer, from the scan flops up
 set setup_margin   10           ;# ps
-set hold_margin    10           ;# ps
+set hold_margin    12           ;# ps
+set memory_hold_margin 35       ;# ps at the memory input pins
 
 estimate_parasitics -placement
 
@@ -233,7 +234,7 @@ global_connect
 # TIMING WITH THE TREE
 # The port budgets follow the tree once the SDC is read again.
 set ::clock_tree_built 1
-read_sdc $sdc_file
+read_modes
 set_max_transition -clock_path $clock_slew [all_clocks]
 estimate_parasitics -placement
 report_stage 8_cts_tree [stage_reports 8_cts/tree]
@@ -254,8 +255,19 @@ proc check_skew {limit} {
 check_skew $skew_limit
 
 # REPAIR
+# The memories' input pins lost up to 9 ps of hold at FF between placement and the global
+# route, and their hold buffers belong here rather than in the route repair. For this repair
+# their clock pins take extra hold uncertainty, so they get the larger margin.
 repair_timing -setup -setup_margin $setup_margin
+set memory_clock_pins {}
+foreach pin [all_registers -clock_pins] {
+  if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
+    lappend memory_clock_pins $pin
+  }
+}
+set_clock_uncertainty -hold [expr {10 + $memory_hold_margin - $hold_margin}] $memory_clock_pins
 repair_timing -hold -hold_margin $hold_margin
+unset_clock_uncertainty -hold $memory_clock_pins
 detailed_placement
 global_connect
 check_placement -verbose

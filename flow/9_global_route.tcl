@@ -6,7 +6,7 @@ load_stage 8_cts
 
 # SETTINGS
 set setup_margin 5              ;# ps
-set hold_margin  5              ;# ps
+set hold_margin  15             ;# ps
 
 foreach {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
@@ -14,7 +14,9 @@ foreach {layer adjustment} $route_adjustments {
 
 # ROUTE
 # A route that overflows stops the stage, so that detailed routing starts only from a
-# clean global route.
+# clean global route. The router writes a congestion report only for a route that ends with
+# overflow, so reports of earlier runs are removed first.
+file delete {*}[glob -nocomplain $reports/congestion*.rpt]
 global_route -congestion_report_file $reports/congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_stage 9_global_route_before [stage_reports 9_global_route/before]
@@ -35,6 +37,12 @@ detailed_placement
 global_route -end_incremental
 global_connect
 check_placement -verbose
+
+# FINAL ROUTE
+# An incremental route accepts the overflow that it leaves, which once gave detailed routing
+# two gcell edges over capacity. The guides come from a whole new route, which stops the stage
+# on any overflow.
+global_route -congestion_report_file $reports/congestion_final.rpt -verbose
 write_stage 9_global_route
 
 # REPORTS
