@@ -96,16 +96,51 @@ $(FINAL)/pimb.gds: $(BUILD)/13_final.odb
 	grep -E 'ERROR|WARNING' $(REPORTS)/gds/gds.log || true
 
 # Each corner's timing model and parasitics are written in a session of their own, from
-# the constraints without the driving cells.
-views: $(FINAL)/pimb_slow.lib $(FINAL)/pimb_fast.lib
+# the constraints without the driving cells. Each mode's constraints are written as the timer
+# resolves them on the final database, in a session of their own with both corners.
+MODES := func shift capture
+MODE_SDCS := $(foreach mode,$(MODES),$(FINAL)/pimb_$(mode).sdc)
+views: $(FINAL)/pimb_slow.lib $(FINAL)/pimb_fast.lib $(MODE_SDCS)
 $(FINAL)/views.sdc: $(SDC_FILE)
 	mkdir -p $(FINAL)
 	grep -v '^set_driving_cell' $(SDC_FILE) > $@
 $(FINAL)/pimb_%.lib: flow/views.tcl $(CORNER_COMMON) $(BUILD)/13_final.odb $(FINAL)/views.sdc
 	mkdir -p $(REPORTS)/views_$*
-	CORNERS=$* SDC_FILE=$(FINAL)/views.sdc CAPTURE_SDC_FILE= \
+	CORNERS=$* SDC_FILE=$(FINAL)/views.sdc CAPTURE_SDC_FILE= VIEWS_MODE= \
 		$(PNR) flow/views.tcl > $(REPORTS)/views_$*/views_$*.log 2>&1 \
 		|| { tail -n 30 $(REPORTS)/views_$*/views_$*.log; exit 1; }
+$(FINAL)/pimb_%.sdc: constraints/%.sdc flow/views.tcl $(CORNER_COMMON) $(BUILD)/13_final.odb
+	mkdir -p $(REPORTS)/views_$*
+	VIEWS_MODE=$* SDC_FILE=$< CAPTURE_SDC_FILE= CORNERS= \
+		$(PNR) flow/views.tcl > $(REPORTS)/views_$*/views_$*.log 2>&1 \
+		|| { tail -n 30 $(REPORTS)/views_$*/views_$*.log; exit 1; }
+
+# HAND-OFF
+# The committed views in views/ are copies of the built ones, with a README that names the
+# run (make views-commit VIEWS_RUN=NAME). The GDS, netlist and parasitics stay built.
+SIGNOFF_DIR ?= build/signoff/pimb
+VIEWS_RUN ?=
+HAND_OFF_VIEWS := pimb.lef pimb_slow.lib pimb_fast.lib $(notdir $(MODE_SDCS))
+FAST_LIBERTY := $(foreach vt,LVT SLVT,$(foreach group,SIMPLE INVBUF AO OA SEQ,$(wildcard $(ASAP7_LIBS)/asap7sc7p5t_$(group)_$(vt)_FF_nldm_*.lib*)))
+VIEWS_CHECK := $(BUILD)/check/views
+VIEWS_CHECK_ARGS := --final $(FINAL) --signoff $(SIGNOFF_DIR) --out $(VIEWS_CHECK) --threads $(THREADS) \
+	--liberty "slow=$(SS_LIBERTY) $(MACRO_LIBERTY)" --liberty "fast=$(FAST_LIBERTY) $(MACRO_LIBERTY)"
+
+.PHONY: views-commit views-checksums views-check views-check-test
+views-commit: views
+	python3 scripts/hand_off.py commit --final $(FINAL) --views views --run "$(VIEWS_RUN)" $(HAND_OFF_VIEWS)
+
+views-checksums: gds views
+	python3 scripts/hand_off.py checksums $(FINAL)/pimb.gds $(FINAL)/pimb.v $(FINAL)/pimb.def \
+		$(FINAL)/pimb_slow.spef $(FINAL)/pimb_fast.spef
+
+# The models and constraints against the sign-off's timing of the same paths, and the same
+# check on bad inputs, which it must refuse.
+views-check: views
+	python3 scripts/check_views.py $(VIEWS_CHECK_ARGS)
+
+views-check-test: views
+	python3 scripts/check_views_test.py $(VIEWS_CHECK_ARGS)
 
 # CHECKS
 check-floorplan: $(BUILD)/2_floorplan.odb $(BUILD)/7_detail_place.odb
@@ -153,7 +188,7 @@ picture-doc: $(BUILD)/13_final.odb flow/picture.tcl
 # bad-input test. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 OWN_CHECKS := check-floorplan check-floorplan-test scan-shift scan-shift-test xcheck xcheck-test vt-share vt-share-test \
-	reset-stages reset-stages-test
+	reset-stages reset-stages-test views-check views-check-test
 
 .PHONY: signoff own-checks
 signoff: final gds views

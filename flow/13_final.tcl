@@ -19,13 +19,24 @@ file mkdir $final_dir
 write_def $final_dir/pimb.def
 
 # HAND-OFF VIEWS
-# The netlist leaves out taps, fill and decaps; the constraints are the functional mode's
-# after the tree, with the port budgets resolved to the registers that they refer to.
+# The netlist leaves out taps, fill and decaps. The constraints of each mode are written by
+# the views target, each in a session of its own.
 write_verilog -remove_cells [concat $tap_master $fill_cells] $final_dir/pimb.v
-write_sdc $final_dir/pimb.sdc
+
 # Each layer that the block uses is obstructed over the whole outline, pins included, so that
-# the chip routes nothing through the block below M8.
+# the chip routes nothing through the block below M8. The writer's banner ahead of VERSION is
+# cut, so that an abstract written again from the same database equals the committed copy.
 write_abstract_lef -bloat_occupied_layers $final_dir/pimb.lef
+set stream [open $final_dir/pimb.lef r]
+set abstract [read $stream]
+close $stream
+set start [string first VERSION $abstract]
+if {$start < 0} {
+  error "no VERSION statement in $final_dir/pimb.lef"
+}
+set stream [open $final_dir/pimb.lef w]
+puts -nonewline $stream [string range $abstract $start end]
+close $stream
 
 # REPORTS
 read_spef $build_dir/12_route_repair.spef

@@ -92,6 +92,32 @@ from = ["u_access.access_read_data"]
 to = ["u_apb.prdata_q"]
 reason = "read data of a core access, held while the synchronized acknowledge is high"
 
+# HAND-OFF VIEWS
+# The committed views are copies of the ones that make views builds from the final layout.
+[[rebuilt]]
+committed = "views/pimb.lef"
+built = "build/pimb/final/pimb.lef"
+
+[[rebuilt]]
+committed = "views/pimb_slow.lib"
+built = "build/pimb/final/pimb_slow.lib"
+
+[[rebuilt]]
+committed = "views/pimb_fast.lib"
+built = "build/pimb/final/pimb_fast.lib"
+
+[[rebuilt]]
+committed = "views/pimb_func.sdc"
+built = "build/pimb/final/pimb_func.sdc"
+
+[[rebuilt]]
+committed = "views/pimb_shift.sdc"
+built = "build/pimb/final/pimb_shift.sdc"
+
+[[rebuilt]]
+committed = "views/pimb_capture.sdc"
+built = "build/pimb/final/pimb_capture.sdc"
+
 # POWER
 # The workload loads all four tables over APB before the carriers start; the window is the
 # traffic that follows, at the full sample rate and the 491.52 MSps pattern.
