@@ -3,6 +3,7 @@ export FLOW_HOME ?= /opt/orfs/flow
 
 include tools/tools.mk
 include scripts/checks.mk
+include scripts/proofs.mk
 
 BUILD   := $(PIMB_BUILD)
 REPORTS := $(BUILD)/reports
@@ -188,7 +189,7 @@ picture-doc: $(BUILD)/13_final.odb flow/picture.tcl
 # bad-input test. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 OWN_CHECKS := check-floorplan check-floorplan-test scan-shift scan-shift-test xcheck xcheck-test vt-share vt-share-test \
-	reset-stages reset-stages-test views-check views-check-test
+	reset-stages reset-stages-test views-check views-check-test route-guard-test mutant-proofs mutant-proofs-test
 
 .PHONY: signoff own-checks
 signoff: final gds views

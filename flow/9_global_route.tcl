@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] corners.tcl]
 source [file join [file dirname [info script]] reports.tcl]
+source [file join [file dirname [info script]] route_checks.tcl]
 set reports [stage_reports 9_global_route]
 set ::clock_tree_built 1
 load_stage 8_cts
@@ -13,11 +14,11 @@ foreach {layer adjustment} $route_adjustments {
 }
 
 # ROUTE
-# A route that overflows stops the stage, so that detailed routing starts only from a
-# clean global route. The router writes a congestion report only for a route that ends with
-# overflow, so reports of earlier runs are removed first.
+# The router writes a congestion report only for a route that ends with overflow, so reports
+# of earlier runs are removed first.
 file delete {*}[glob -nocomplain $reports/congestion*.rpt]
 global_route -congestion_report_file $reports/congestion.rpt -verbose
+check_overflow $reports/congestion.rpt
 estimate_parasitics -global_routing
 report_stage 9_global_route_before [stage_reports 9_global_route/before]
 
@@ -39,10 +40,10 @@ global_connect
 check_placement -verbose
 
 # FINAL ROUTE
-# An incremental route accepts the overflow that it leaves, which once gave detailed routing
-# two gcell edges over capacity. The guides come from a whole new route, which stops the stage
-# on any overflow.
+# The incremental routes report no overflow of their own, so the guides come from a whole new
+# route, which must end with none.
 global_route -congestion_report_file $reports/congestion_final.rpt -verbose
+check_overflow $reports/congestion_final.rpt
 write_stage 9_global_route
 
 # REPORTS

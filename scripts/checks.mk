@@ -97,3 +97,15 @@ reset-stages-test: $(CELL_PINS) $(CHECK_NETLIST)
 	else \
 		echo 'the check passed a netlist with one reset register'; exit 1; \
 	fi
+
+# GLOBAL ROUTE GUARD
+# The global-route stage's overflow check must refuse a route of the routed placement with
+# nine tenths of every layer held back.
+.PHONY: route-guard-test
+route-guard-test: $(PIMB_BUILD)/9_global_route.odb
+	mkdir -p $(CHECKS_BUILD)/route
+	BUILD_DIR=$(PIMB_BUILD) SDC_FILE=constraints/func.sdc CAPTURE_SDC_FILE= \
+	GUARD_REPORT=$(CHECKS_BUILD)/route/congestion.rpt \
+		$(PNR) scripts/route_guard_test.tcl > $(CHECKS_BUILD)/route/guard.log 2>&1 \
+		|| { tail -n 20 $(CHECKS_BUILD)/route/guard.log; exit 1; }
+	grep '^refused' $(CHECKS_BUILD)/route/guard.log
