@@ -10,7 +10,9 @@ the sign-off bench check, and the other runs are those of the run records.
 
 Rows C1 to C15 are changes that the design makes against the reviewed plan. They are listed here
 so that the next review sees them. Rows R1 to R3 are cases from a second read of the plan, again by
-reading alone, each of which held for the plan. Each was then run on the design as built.
+reading alone, each of which held for the plan. Each was then run on the design as built. Rows
+S1 to S4 are findings against the signed-off block of route-4 that closure for the chip had to
+answer.
 
 .. list-table::
    :header-rows: 1
@@ -294,3 +296,46 @@ reading alone, each of which held for the plan. Each was then run on the design 
        served, so a request still raised is ignored until the APB side drops it, which it does
        once it sees the flag. The interface now states this.
      - ``test=core_reset``
+   * - S1
+     - The capture cycles of a scan test (``test_mode`` 1, ``scan_en`` 0) were timed in no mode.
+       There the reset bypass is live and the functional D paths capture, while ``func`` holds
+       ``test_mode`` at 0 and ``shift`` selects the scan inputs. Timed with capture constraints,
+       route-4 missed removal at the four synchronizer clear pins by up to 40 ps.
+     - serious
+     - Fixed. Mode ``capture`` is timed by the sign-off and by the flow's repair, with the
+       resets as inputs that the tester pulses. The reset crossings cover ``func`` and ``shift``,
+       and an entry of their own takes the bypass in ``capture``.
+     - ``route-5``, ``signoff-9``: slack and crossings in ``capture``
+   * - S2
+     - Worst hold was +4.0 ps (FF, a table memory's write data), and the repair stages aimed at
+       3 to 5 ps. The chip times eight blocks flat, where hold inside a block has read 4 to 6 ps
+       worse than the block alone, and every path into a memory rests on its typical view.
+     - serious
+     - Fixed. Repair aims at 12 ps after the tree, 15 ps at global route and 13 ps after
+       routing. The memory input pins take 35 ps after the tree, so their buffers are placed
+       before routing. Worst hold is now +13.9 ps in every mode, memory inputs +29.4 ps, and
+       setup at SS +35.8 ps.
+     - ``route-5``, ``signoff-9``, the hold table by endpoint class in the closure record
+   * - S3
+     - The README stated that global routing ended with 3 tracks of overflow, while the stage's
+       comment says that an overflowing route stops it. The route had ended at zero overflow,
+       the figure came from the router's third extra iteration, and the congestion report in the
+       build folder was left from a run of an earlier layout, because the router writes it only
+       for a route that ends in overflow. The incremental routes after repair report no overflow
+       of their own.
+     - minor
+     - Fixed. The stage removes old congestion reports and ends with a whole new route, which
+       stops on overflow. The placer swells cells where routes crowd, which took the tightest
+       area in the multiplier array from 104% to 96% of what detailed routing can fill.
+     - ``route-5``, global-route stage log
+   * - S4
+     - The README and the run records said that an induction proof run outside the project showed
+       that mutant 19 changes no output, and that small formal runs on copies kept in the build
+       folder showed the same for survivors 17, 18, 30 and 108. Neither could be run again from
+       the checkout.
+     - minor
+     - Fixed. Each is a scripted proof that rebuilds from committed files and fails on a bad
+       input: 18 and 19 at the reset synchronizer by the equivalence check, 17 in two parts
+       joined by the datapath's wiring, 30 on the datapath and 108 on the APB slave under the
+       rules of an APB3 master. 91 and 93 rest on reasoning, as stated.
+     - ``make mutant-proofs``, ``make mutant-proofs-test``

@@ -59,11 +59,82 @@ by a reason why no legal stimulus shows it:
      - no test: the swap tag is only ever set together with the valid bit, and both shift and
        reset together
 
-For 17, 18, 30 and 108 a small formal run on a copy of the affected lines, with the mutation
-made by hand, found no difference, and each failed once on a changed setup (a carrier of 9 LSB,
-the other stuck value, no reset at the start, or a master allowed to abandon any transfer). These runs and copies stay in the build folder and are not part of the project. 91 and
-93 rest on the reasoning above only. After the new tests, seed 4 left no survivor, seed 5 left
-18 and 30, seed 2 left 17, 91 and 108, and seed 3 left 93.
+After the new tests, seed 4 left no survivor, seed 5 left 18 and 30, seed 2 left 17, 91 and 108,
+and seed 3 left 93. Earlier small formal runs on hand-made copies in the build folder are not part
+of the project and are replaced by the proofs below.
+
+Proofs of the survivors
+-----------------------
+
+Survivors 17, 18, 19, 30 and 108 are now proved by ``make mutant-proofs``, which rebuilds each
+proof from the committed files. ``tests/proofs/mutants.toml`` gives every survivor as the edit of
+one line of the RTL, with the sign-off's text beside it, and ``tests/proofs/mutate.py`` writes the
+original and the mutated copy to ``build/proofs``. The RTL in ``rtl/`` and the draws are not
+changed. The formal runs use SymbiYosys in its multiclock mode, so the clock gates and the
+asynchronous set and clear are modeled as written, with the kit cell models of ``tb/models``.
+
+``make mutant-proofs-test`` runs each proof again on a bad input, a mutation that does change the
+outputs or the same mutant without the environment that the argument needs. It passes only when
+every bad run ends in a counterexample. A time-out, an error or an undecided proof fails both
+targets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - seed, number
+     - what is proved, and where
+     - assumptions
+     - run time
+     - bad input and result
+   * - 1, 19 and 5, 18
+     - ``pimb_reset_sync`` with pin A of its inverter tied to 0 is equal to the original module
+       from the first cycle. Each instance takes its output from this module alone, so the one
+       proof covers both survivors. The equivalence checker did it with free registers and
+       reports that no settling cycle was used.
+     - none, every input is free (``test_mode`` included)
+     - 0.5 s
+     - pin A tied to 1: not equivalent
+   * - 2, 17
+     - Two copies of ``pimb_sample_input`` have equal outputs except carrier 1 I, and there they
+       differ only in a sample that the original holds as 0 and the mutant as 1 LSB, with Q at 0.
+       One ``pimb_mixer``, with free loads, scan enable and phasor, gives mixed output 0 for every
+       sample whose I is 0 or 1 LSB and whose Q is 0. Carrier 1 of the input register feeds only
+       the carrier-1 mixer, so the outputs of ``pimb`` are the same.
+     - both input registers power up at 0
+     - 2 s (k-induction)
+     - 9 LSB instead of 1: the mixer gives 1 LSB, counterexample at step 5 of the trace
+   * - 5, 30
+     - In two copies of ``pimb_datapath``, ``level_load[2]`` of the mutant equals that of the
+       original in every cycle after the first. It is the only net that the mutation changes.
+     - reset in the first cycle, any power-up state, all other inputs free
+     - 2 s (PDR)
+     - ``pipe_valid[6]`` stuck at 0: counterexample at step 21 of the trace, when a swap
+       sample reaches level 2
+   * - 2, 108
+     - Every output of two copies of ``pimb_apb`` is the same. A cover run shows that the master
+       rules still let transfers end normally, with PSLVERR and after wait states.
+     - both copies power up at 0, the APB reset is free at any time, the core-side inputs are
+       free, and the master follows APB3: PENABLE only with PSEL and after a setup phase or a
+       waiting access phase, the setup phase followed by an access phase with the same address,
+       direction and data, and the access phase held until PREADY, except for a transfer during
+       which the slave was in reset, which the interface note lets the master time out
+     - 55 to 85 s (PDR)
+     - no master rules: counterexample at step 3 of the trace, where a master leaves after
+       the setup phase and the mutant raises PSLVERR
+
+``make mutant-proofs`` took 63 to 93 s over three runs and ``make mutant-proofs-test`` 10 s, each
+proof on one thread and the equivalence check on 4.
+
+What was not proved:
+
+- Survivors 91 and 93 still rest on the reasoning above.
+- For 17 the tools prove the two parts, and the step from them to ``pimb`` is the wiring of
+  ``pimb_datapath``. A direct comparison of the two designs through one mixer each did not finish
+  in 5 minutes with either engine, because the solver must prove two multipliers equal.
+- 18 and 19 are proved at the module. The equivalence checker did not decide all of ``pimb`` with
+  mutant 19 within 10 minutes (log excerpt in ``tools/logs``).
+- The proofs of 17 and 108 start from the state with every register at 0, not from any power-up
+  state.
 
 DRC windows
 -----------

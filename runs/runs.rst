@@ -153,3 +153,30 @@ memories.
      - drc pass on two more draws of 62 windows
      - as route-4
      - Other draws of mutants and DRC windows
+   * - route-5, signoff-8
+     - routed with capture timed and the new hold margins, whole sign-off in three modes
+     - +35.8 (sign-off), +27.9 (flow)
+     - 0
+     - +13.9 (sign-off, every mode)
+     - 0
+     - 0 router markers, drc pass
+     - 60,853, 8,698 um2
+     - Closure in func, shift and capture (failed only the record, whose figures had moved)
+   * - route-5, signoff-9
+     - whole sign-off with ``--record`` and the views under ``[[rebuilt]]``, commit e65410b
+     - +35.8 (sign-off)
+     - 0
+     - +13.9 (sign-off, every mode)
+     - 0
+     - 0 router markers, drc pass
+     - 60,853, 8,698 um2
+     - Closure in func, shift and capture
+   * - crossbar-9
+     - the sign-off's timing of the crossbar transfers on route-5
+     - see record
+     - 0
+     - not timed
+     - not run
+     - not run
+     - as route-5
+     - Crossbar transfers on route-5
