@@ -3,6 +3,7 @@ export FLOW_HOME ?= /opt/orfs/flow
 
 include tools/tools.mk
 include scripts/checks.mk
+include scripts/leakage.mk
 include scripts/proofs.mk
 
 BUILD   := $(PIMB_BUILD)

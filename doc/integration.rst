@@ -2,110 +2,112 @@ Galaxite-PIMB integration notes
 ===============================
 
 Galaxite-PIMB is one flat ASAP7 hard macro, level ``pimb``, with a 1.0 GHz ``core_clk``, an APB3
-slave on a 100 MHz ``apb_clk`` and ten SRAMs. The whole sign-off command passed on the current
-RTL and the routed layout (run signoff-5). Figures name the view or run they come from. Port
-behaviour and cycle rules are in the interface note (Galaxite-PIMB interface), and we do not
-repeat them here.
+slave on a 100 MHz ``apb_clk`` and ten SRAMs. The front-end chip places it eight times, once for
+each transmit path. The final layout is run route-5, and the whole sign-off on it, run signoff-9,
+gave SIGNOFF PASS in the modes ``func``, ``shift`` and ``capture`` at SS, TT and FF. Every figure
+below names the run or make target that produced it. Port behaviour and cycle rules are in the
+interface note (Galaxite-PIMB interface), and we do not repeat them here.
 
-Hand-off views
---------------
+Outline and orientation
+-----------------------
 
-No view is committed. Every one is built from the checkout into ``build/pimb/final/``, and
-``make final gds views`` builds them all. ``make signoff`` builds the same views and then runs the
-sign-off on them.
-
-.. list-table::
-   :header-rows: 1
-
-   * - file
-     - contents
-     - target
-   * - ``build/pimb/final/pimb.def``
-     - the routed layout, with taps, fill and supply grid
-     - ``final``
-   * - ``build/pimb/final/pimb.lef``
-     - abstract: outline, pins and obstructions
-     - ``final``
-   * - ``build/pimb/final/pimb.v``
-     - the final netlist, without taps, fill and decaps, and without supply ports
-     - ``final``
-   * - ``build/pimb/final/pimb.sdc``
-     - the ``func`` constraints as the timer holds them after the clock tree, with the port
-       delays tied to their reference registers and with the driving cells
-     - ``final``
-   * - ``build/pimb/final/pimb.gds``
-     - the layout stream, with the ten memories as empty cells
-     - ``gds``
-   * - ``build/pimb/final/views.sdc``
-     - the ``func`` constraints without the driving cells, from which the models are written
-     - ``views``
-   * - ``build/pimb/final/pimb_slow.lib``, ``pimb_slow.spef``
-     - timing model and parasitics, SS corner
-     - ``views``
-   * - ``build/pimb/final/pimb_fast.lib``, ``pimb_fast.spef``
-     - timing model and parasitics, FF corner
-     - ``views``
-
-The netlist, LEF and SDC are written in the same session as ``pimb.def``. The sign-off report of
-signoff-5 records the hashes of ``pimb.def`` and ``pimb.gds``, and the files in the build folder
-match them. The ``gds`` target also writes the KLayout technology file ``pimb.lyt`` beside the
-stream.
-
-Outline and placement
----------------------
-
-=====================  ===================================================
-item                   value (LEF and sign-off report)
-=====================  ===================================================
+=====================  ==================================================================
+item                   value (``views/pimb.lef`` and the final DEF of route-5)
+=====================  ==================================================================
 die                    213.84 x 135.27 um (28,926.1 um2)
 core                   209.52 x 130.95 um, 2.16 um (eight rows) inside the die
-LEF class              ``CLASS BLOCK``, ``FOREIGN pimb 0 0``, no ``SYMMETRY``
-orientation            R0, long edge south
-=====================  ===================================================
+LEF                    ``CLASS BLOCK``, ``FOREIGN pimb 0 0``, no ``SYMMETRY`` statement
+site and row grid      the die spans 3,960 sites of 0.054 um and 501 rows of 0.27 um, and
+                       the core holds 485 rows, N and FS in turn from N at y = 2.16 um
+M5 tracks              x offset 0.012 um, pitch 0.048 um, 4,455 tracks across the die
+cells after routing    60,853 (taps, fill and memories aside), 8,698.4 um2, and with taps
+                       and memories 52.4 % of the core (signoff-9)
+=====================  ==================================================================
 
-The chip places the macro unrotated. Its wide buses face south toward the carrier mixer and the
-canceller, and a mirrored placement would turn them away.
+The abstract has no ``SYMMETRY`` statement, so it allows the unrotated orientation (R0, N in DEF)
+only, and the chip places all eight copies that way. A mirrored copy would not work in any case:
+
+- Mirrored about the x axis (MX, FS in DEF), the wide buses would lie on the north edge, facing
+  away from the carrier mixer and the canceller.
+- Mirrored about the y axis (MY, FN in DEF), the south edge would run east to west, against the
+  order that the neighbours' buses follow. It would also move every pin off the M5 tracks. The
+  pin centres lie at 0.012 + 0.048 k um from the west edge, and the mirror image of that grid,
+  213.84 - 0.012 - 0.048 k um, falls 0.024 um (half a pitch) between the tracks of an R0 copy.
+
+Every signal pin is on M5 and none on M4, so only the M5 grid sets a condition. The chip keeps the
+origin of each copy so that x + 0.012 um falls on one of its own M5 tracks, which for the kit's
+track set-up means x on a multiple of 0.048 um. A multiple of 0.432 um keeps the 0.054 um site grid
+as well, and y on a multiple of 0.27 um keeps the block's rows in line with the chip's.
 
 Pins
 ----
 
 The LEF has 450 pins: 448 signal pins, ``VDD`` and ``VSS``. The Liberty models and the netlist have
 the same 448 signal pins (205 inputs, 243 outputs). Every signal pin is a 0.024 x 0.084 um
-rectangle on M5 (vertical) at the die edge, on the M5 track pitch of 0.048 um. The east and
-west edges carry no pins. Buses run LSB first in the order of the interface note, section Ports.
+rectangle on M5 (vertical) at the die edge, centred on an M5 track. The east and west edges carry
+no pins. Buses run LSB first in the order of the interface note, section Ports.
 
 .. list-table::
    :header-rows: 1
 
    * - edge
      - pins
-     - x of the first and last pin (um)
+     - x of the first and last pin centre (um)
      - pitch
      - count
    * - south
      - ``car0_i`` to ``car3_valid``
-     - 2.352 to 58.944
+     - 2.364 to 58.956
      - 0.432 um (9 tracks)
      - 132 in
    * - south
      - ``bas0_i`` to ``bas7_q``, then ``bas_valid``
-     - 66.288 to 204.528
+     - 66.300 to 204.540
      - 0.720 um (15 tracks)
      - 193 out
    * - north
      - APB, clocks, resets, test
-     - 38.304 to 132.000
+     - 38.316 to 132.012
      - 0.768 um (16 tracks)
      - 73 in, 50 out
 
 The north edge runs west to east in this order: ``apb_paddr``, ``apb_pwdata``, ``apb_psel``,
 ``apb_penable``, ``apb_pwrite``, ``apb_prdata``, ``apb_pready``, ``apb_pslverr``, ``apb_rst_n``,
-``scan_in[15]``, ``scan_out[15]``, ``apb_clk`` (x = 105.888), ``core_clk`` (x = 106.656),
+``scan_in[15]``, ``scan_out[15]``, ``apb_clk`` (x = 105.900), ``core_clk`` (x = 106.668),
 ``core_rst_n``, ``test_mode``, ``scan_en``, and then ``scan_in[k]``, ``scan_out[k]`` for k = 0 to
 14.
 
-Supply pins and the chip grid
------------------------------
+Routing layers and obstructions
+-------------------------------
+
+The block routes signals on M2 to M7 and its clock tree on M4 to M7. The routing check of
+signoff-9 found no net above M7, and its wire lengths are:
+
+=====  ============  =====  ============
+layer  wire (um)     layer  wire (um)
+=====  ============  =====  ============
+M1     0             M6     42,772
+M2     59,679        M7     32,734
+M3     104,438       M8     0
+M4     72,335        M9     0
+M5     67,385        total  379,344
+=====  ============  =====  ============
+
+A read of the route-5 stream finds no shape on V7, M8, V8 or M9.
+
+The LEF obstructs every layer that the block uses, M1 to M7 and the four threshold-voltage implant
+layers (``LVTN``, ``LVTP``, ``SLVTN``, ``SLVTP``), over the whole outline, so the chip routes
+nothing through the block below M8. The pins and the twenty M7 supply straps lie inside these
+obstructions, as usual for a hard macro's abstract. A chip tool that will not drop a via into an
+obstruction must be told to take the pin shapes as connection points.
+
+The LEF has no shape on M8 or M9, so a chip router sees both layers free over the block. We keep
+them for the chip's power, as the statement of work sets. The block's parasitics were extracted
+with nothing above M7, and chip signal wires on M8 over the block would add coupling to its M7
+wires that the sign-off did not see.
+
+Supply pins and IR drop
+-----------------------
 
 The block's grid has M1 and M2 rails along the rows, M5 and M6 straps paired at 10.8 um, and M7
 strap pairs at 21.6 um. The M7 straps are the supply pins. The memories bring their supplies on
@@ -134,63 +136,38 @@ Each pair is ``VSS`` to the west and ``VDD`` to the east, 0.384 um apart, ten pa
 kit M8 runs horizontal and M9 vertical. The chip's M8 straps cross the ten pairs at right angles
 and land on them with V7 vias, and its M9 feeds the M8.
 
-The block's static drop is its own, measured from the M7 pins (run signoff-5):
+The block's static drop is its own, measured from its M7 pins (run signoff-9):
 
 ========================  =========================================================
 item                      value
 ========================  =========================================================
-power                     83.7 mW, workload traffic window, TT, 0.7 V (estimate)
-current                   about 120 mA per rail (83.7 mW / 0.7 V)
-drop on ``VDD``           2.24 % (15.7 mV) at (31.5, 132.6) um, limit 3 % (21 mV)
-drop on ``VSS``           2.21 % (15.5 mV) at (31.5, 90.2) um, limit 3 % (21 mV)
+power                     84.8 mW, workload traffic window, TT, 0.7 V (estimate)
+current                   about 121 mA per rail (84.8 mW / 0.7 V)
+drop on ``VDD``           2.25 % (15.8 mV) at (31.5, 132.6) um, limit 3 % (21 mV)
+drop on ``VSS``           2.24 % (15.7 mV) at (31.5, 90.2) um, limit 3 % (21 mV)
 ========================  =========================================================
 
 The worst points lie beside the north-west table block. Both figures are estimates, because the
-memories' power is the specification's 3 mW and 2 mW per macro (the memories account for 54.5 mW
-of the total). The IR check held the whole length of every M7 strap at the ideal supply. The drop
-in the chip's M8 and M9, and along the M7 straps between the chip's M8 crossings, is therefore
-in the chip's budget and adds to the block's 2.24 % (the design review, finding B2, and the
-specification, section Power grid and IR drop).
+memories' 54.5 mW rests on their typical view and the specification's 3 mW and 2 mW per macro
+(see Power and leakage). The IR check held the whole length of every M7 strap at the ideal
+supply.
 
-Routing layers and obstructions
--------------------------------
-
-The block routes signals on M2 to M7 and its clock tree on M4 to M7. The sign-off report of
-signoff-5 gives no wire on M1 and none above M7:
-
-=====  ============  =====  ============
-layer  wire (um)     layer  wire (um)
-=====  ============  =====  ============
-M2     60,171        M6     40,053
-M3     100,355       M7     28,740
-M4     73,767        M8     0
-M5     62,831        M9     0
-=====  ============  =====  ============
-
-A read of ``build/pimb/final/pimb.gds`` also finds no shape above M7.
-
-The LEF obstructs M1 to M7 and the four threshold-voltage implant layers (``LVTN``, ``LVTP``,
-``SLVTN``, ``SLVTP``) over the whole outline, so the chip routes nothing through the block below
-M8.
-
-The LEF has no obstruction and no pin on M8 or M9, so a chip router sees both layers free over
-the block. We keep them for the chip's power, as the statement of work sets. The block's
-parasitics were extracted with nothing above M7, so chip signal wires on M8 over the block would
-add coupling to its M7 wires that the sign-off did not see.
-
-The pins lie inside these obstructions, as usual for a hard macro's abstract, and the twenty
-M7 supply straps with them. A chip tool that will not drop a via into an obstruction must be
-told to take the ``VDD`` and ``VSS`` pin shapes as connection points.
+The drops of the two levels add (the design review, finding B2, and the specification, section
+Power grid and IR drop). The chip's share is the drop in its M8 and M9 down to each copy's M7
+straps, and along those straps between its M8 crossings, which the block's check did not see. It
+must stay within the chip's own static budget less the block's 3 %. The block leaves 0.75 % of its 3 % unused, which the chip should not
+count on, because that margin rests on the memories' estimated power. At the workload the eight
+copies draw about 0.68 W, or 0.97 A per rail.
 
 Clocks
 ------
 
-=============  ==============  ==========  ==================================
-pin            period, func    shift       pin capacitance, SS and FF models
-=============  ==============  ==========  ==================================
-``core_clk``   1.0 ns          10 ns       2.5 fF, 3.0 fF
-``apb_clk``    10 ns           10 ns       7.2 fF, 7.7 fF
-=============  ==============  ==========  ==================================
+=============  ==============  ===============  ==================================
+pin            period, func    shift, capture   pin capacitance, SS and FF models
+=============  ==============  ===============  ==================================
+``core_clk``   1.0 ns          10 ns            2.5 fF, 2.9 fF
+``apb_clk``    10 ns           10 ns            7.0 fF, 7.5 fF
+=============  ==============  ===============  ==================================
 
 The two clocks are asynchronous. Every crossing inside the block passes a two-stage synchronizer
 or is held stable while a synchronized flag qualifies it, with a 2 ns bound and no hold check
@@ -204,105 +181,121 @@ Insertion delay, from the clock pin to the registers:
 
    * - clock
      - corner
-     - mean arrival at the registers (sign-off, midway between early and late)
-     - clock-tree path in the model, least to greatest (rise, 20 ps input slew)
+     - mean arrival at the registers (signoff-9)
+     - port registers, worst distance from the mean (signoff-9)
+     - clock-tree path in the model, least to greatest (``make views-check``, rise)
    * - ``core_clk``
      - SS
-     - 215.0 ps
-     - 174.2 to 232.3 ps
+     - 216.7 ps
+     - 9.5 ps of 50 ps
+     - 178.4 to 226.1 ps at 27.3 ps slew
    * - ``core_clk``
      - TT
-     - 160.0 ps
+     - 161.2 ps
+     - 7.0 ps
      - no model
    * - ``core_clk``
      - FF
-     - 128.6 ps
-     - 109.2 to 136.4 ps
+     - 129.7 ps
+     - 6.4 ps
+     - 108.5 to 136.3 ps at 14.2 ps slew
    * - ``apb_clk``
      - SS
      - 120.1 ps
-     - 86.6 to 109.5 ps
+     - 8.8 ps of 500 ps
+     - 91.7 to 114.1 ps at 41.1 ps slew
    * - ``apb_clk``
      - TT
-     - 88.2 ps
+     - 88.3 ps
+     - 6.7 ps
      - no model
    * - ``apb_clk``
      - FF
-     - 70.5 ps
-     - 54.0 to 69.0 ps
+     - 70.7 ps
+     - 5.4 ps
+     - 55.4 to 69.6 ps at 20.7 ps slew
 
-The sign-off report of signoff-5 gives a tree skew of 38.1 ps and a clock-pin slew of 32.2 ps at
-TT (limit 60 ps). The registers on port paths lie within 17.1 ps of the mean on ``core_clk`` and
-8.8 ps on ``apb_clk`` at SS, against limits of 50 ps and 500 ps. The flow's own timer, with
-derates, puts the ``core_clk`` registers at 217.1 to 256.5 ps late at SS and 111.2 to 128.2 ps
-early at FF (``build/pimb/reports/13_final/clocks.rpt``).
+The model column comes from ``make views-check``, which compared the route-5 models with the
+timing of signoff-9 at the sign-off's own clock slew. The port registers are the 356 registers on
+``core_clk`` and the 513 on ``apb_clk`` that the ``func`` port paths reach, and their limit is 5 %
+of the period. The sign-off gives a tree skew of 26.6 ps and a clock-pin slew of 30.6 ps at TT
+(limit 60 ps).
 
 The port delays of the block's constraints count from the mean arrival, not from the clock pin.
 A carrier that reaches its pin 400 ps after the block's registers see the clock edge meets the
-budget, so the chip clocks the neighbours' port registers in step with the block's registers.
-The chip's tree therefore balances ``core_clk`` at the macro pin against an insertion delay of
-about 215 ps at SS, and ``apb_clk`` against about 120 ps. With the models in the chip's timer this
-follows by itself, because the models carry the tree as clock-tree-path arcs.
+budget, so the chip clocks each neighbour's port registers in step with the registers of the copy
+it serves. The chip's tree therefore balances ``core_clk`` at each macro pin against an insertion
+delay of about 217 ps at SS, and ``apb_clk`` against about 120 ps. With the models in the chip's
+timer this follows by itself, because the models carry the tree as clock-tree-path arcs. The
+chip's tree builder takes each copy's clock pin as a sink with that delay and adds no ideal
+latency of its own at the pin.
 
-The models give a minimum period of 966.1 ps for ``core_clk`` at SS and 564.4 ps at FF, and of
-694.1 ps and 381.4 ps for ``apb_clk``. The 966.1 ps is the 1 ns period less the worst setup
-slack of 33.9 ps that the flow's timer found in the session that wrote the SS model.
+The models give a minimum period of 972.1 ps for ``core_clk`` at SS and 574.5 ps at FF, and of
+689.3 ps and 378.3 ps for ``apb_clk``. The 972.1 ps is the 1 ns period less the worst setup slack
+of 27.9 ps that the flow's timer found in the session that wrote the SS model. The sign-off found
++35.8 ps on the same layout.
 
 Port timing budgets
 -------------------
 
-The budgets are the specification's (section Timing targets). Every ``-min`` delay is 0.
+The budgets are the specification's (section Timing targets), and each assumes a neighbour. Every
+``-min`` delay is 0.
 
 .. list-table::
    :header-rows: 1
 
    * - ports
      - clock
+     - neighbour
      - outside delay (``-max``)
      - left inside the block
    * - ``car*`` in
      - ``core_clk``
+     - carrier mixer, abutting on the south-west edge
      - 400 ps
      - 570 ps, pin to input register
    * - ``bas*`` out
      - ``core_clk``
+     - canceller, on the south-east edge
      - 450 ps
      - 520 ps, output register to pin
    * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_paddr``, ``apb_pwdata`` in
      - ``apb_clk``
+     - APB interconnect, 40 % of 10 ns
      - 4 ns
      - 5.97 ns
    * - ``apb_prdata``, ``apb_pready``, ``apb_pslverr`` out
      - ``apb_clk``
+     - APB interconnect, 40 % of 10 ns
      - 4 ns
      - 5.97 ns
    * - ``scan_en``, ``test_mode``, ``scan_in[14:0]`` in, ``scan_out[14:0]`` out
      - ``core_clk``
+     - test access
      - 400 ps (40 %)
      -
    * - ``scan_in[15]`` in, ``scan_out[15]`` out
      - ``apb_clk``
+     - test access
      - 4 ns (40 %)
      -
    * - ``core_rst_n``, ``apb_rst_n`` in
      - own clock
+     - reset source
      - 400 ps
      - 2 ns bound to the synchronizers
 
-In ``shift`` every port has 4 ns (40 % of 10 ns), and ``scan_en``, ``test_mode`` and both resets
-are held at 1. The APB reset has 400 ps rather than 40 % of ``apb_clk``, because the 2 ns reset
-bound counts from the outside arrival and 4 ns would exceed it. The reset delays count from the
-clock edge at the pin, not from the mean arrival.
+In ``shift`` and ``capture`` every port has 4 ns (40 % of 10 ns). The APB reset has 400 ps in
+``func`` rather than 40 % of ``apb_clk``, because the 2 ns reset bound counts from the outside
+arrival and 4 ns would exceed it. The reset delays in ``func`` count from the clock edge at the
+pin, not from the mean arrival.
 
 The block was signed off with a ``BUFx4_ASAP7_75t_L`` driving every input, clocks included, and
 4 fF on every output. The models cover other drivers and loads within their tables, up to
-92.16 fF on an output and about 312 to 320 ps of input slew. At zero slew the SS model asks at
-most 134.8 ps of setup and 130.1 ps of hold at a carrier pin, against the clock pin, and the
-basis outputs switch 288.5 to 396.4 ps after the clock pin with 4 fF on them.
-
-In ``pimb.sdc`` the port delays refer to the clock pin of one register near the mean arrival,
-``u_datapath.u_rank_a.g_multiplier[1].u_multiplier.a_i[7]$_DFF_P_/CLK`` for ``core_clk`` and
-``u_apb.u_access.q[12]$_DFF_P_/CLK`` for ``apb_clk``.
+92.16 fF on an output and about 312 to 320 ps of input slew. At zero slew the route-5 models ask,
+against the clock pin, at most 125.9 ps of setup and 130.0 ps of hold at a carrier pin at SS, and
+68.5 ps and 89.4 ps at FF. With 4 fF on them the basis outputs switch 294.3 to 417.2 ps after the
+clock pin at SS and 168.9 to 230.4 ps at FF.
 
 Resets
 ------
@@ -333,83 +326,298 @@ because the model writer leaves out exceptions given with ``-to``, and both rese
 2 ns bound and the false hold path) end on the synchronizers' clear pins. The chip times both
 resets as asynchronous inputs, with a false path or a bound of its own.
 
-Scan
-----
+Test modes and sequencing
+-------------------------
 
-Scan is full, in 16 chains that do not mix clocks. The ``apb_clk`` flops form chain 15, and the
-``core_clk`` flops fill chains 0 to 14, balanced by length. The memories are not scanned. Four
-reset synchronizer flops and the core-reset flag stay off the chains, and ``test_mode`` bypasses
-the synchronizers.
+The block has three modes, each timed on its own in the sign-off (the specification, section
+Modes):
 
-=====================================  ============  ======  ===========
-chains                                 clock         length  polarity
-=====================================  ============  ======  ===========
-0, 2, 3, 5, 6, 8, 9, 11, 12, 14        ``core_clk``  473     inverting
-1, 4, 7, 10, 13                        ``core_clk``  474     direct
-15                                     ``apb_clk``   520     direct
-=====================================  ============  ======  ===========
+=========  =============  =========  ===========  ============================================
+mode       clocks         scan_en    test_mode    resets
+=========  =============  =========  ===========  ============================================
+func       1 ns, 10 ns    0          0            asynchronous, through the synchronizers
+shift      10 ns, 10 ns   1          1            held released
+capture    10 ns, 10 ns   0          1            pulsed by the tester, around the synchronizers
+=========  =============  =========  ===========  ============================================
 
-The lengths are from the scan stitching report
-(``build/pimb/reports/6_scan_stitch/scan_chains.rpt``), 7,620 flops in all. The chains were
-stitched from each flop's inverted output (QN) to the next flop's scan input, since ASAP7 flops
-have no true output. Each hop inverts, so a chain of odd length shows at ``scan_out`` the
-complement of what entered ``scan_in``. The tester compares the 473-flop chains against the
-inverted stream and the others directly. Within a chain neighbouring cells hold opposite
-polarities, so a pattern generator takes each cell's polarity from the traced netlist. The scan
-shift simulation on ``build/pimb/final/pimb.v`` traced the same lengths and polarities and shifted
-1,010 to 1,104 bits through every chain with no mismatch.
+With ``test_mode`` at 1 the reset synchronizers are bypassed, so each reset acts straight from its
+pin. The tester pulses the resets only in capture cycles, where they are timed as inputs to their
+own clock with the 40 % budget. Recovery and removal at the synchronizer clear pins and the paths
+through the bypass into the reset registers are timed there. In signoff-9 the closest of them is
+removal from ``apb_rst_n`` at ``u_apb_reset.release_n`` with +20.1 ps at FF. The tester pulses one
+capture clock per cycle, so a path from one clock to the other keeps its 2 ns bound and has no
+hold check, as in ``func``.
 
-Both clocks run at 10 ns in shift. Both resets must be asserted while ``test_mode`` changes, the
-chains shift with the resets released, and the resets change only while ``scan_en`` is 0 (the
-specification, section Modes). A sequence that keeps these rules:
+Both resets must be asserted while ``test_mode`` changes, because the handshake state left by the
+chains has no meaning. The chains shift with the resets released, and the resets change only while
+``scan_en`` is 0. A sequence that keeps these rules:
 
 1. With ``scan_en`` and ``test_mode`` at 0, assert both resets.
 2. Raise ``test_mode``.
 3. Release both resets.
-4. Raise ``scan_en`` and shift. Lower it for capture cycles and raise it again to unload.
+4. Raise ``scan_en`` and shift. Lower it for the capture cycles, in which the tester may pulse
+   either reset, and raise it again to unload.
 5. To leave test, lower ``scan_en``, assert both resets, lower ``test_mode`` and release the
    resets.
 
-The scan shift simulation follows this sequence, with two capture cycles before and after the
-shift, and checks every chain on the final netlist. The interface note, section
-Ports, states the behaviour with ``test_mode`` at 1 and ``scan_en`` at 0. The sign-off timed two
-modes, ``func`` and ``shift``, and capture cycles were not timed as a mode of their own. Neither
-``scan_en`` nor ``test_mode`` is timed as a switching signal, because both are held constant in
-each mode. The models hold no arc for either (``scan_en`` presents 11.8 fF at SS, ``test_mode``
-2.9 fF).
+The scan shift simulation follows this sequence, with two cycles at ``scan_en`` 0 before and
+after the shift and no reset pulse between them. Neither ``scan_en`` nor ``test_mode`` is timed as a switching signal, because each mode
+holds both constant. The models hold no arc for either (``scan_en`` presents 12.3 fF at SS,
+``test_mode`` 2.9 fF).
 
-Timing models
--------------
+Scan chains
+-----------
 
-=============================  ======  ==========================  ================================
-model                          corner  nominal conditions          cell libraries
-=============================  ======  ==========================  ================================
-``pimb_slow.lib``              SS      0.63 V, 100 C               LVT and SLVT, SS
-``pimb_fast.lib``              FF      0.77 V, 0 C                 LVT and SLVT, FF
-=============================  ======  ==========================  ================================
+Scan is full, in 16 chains that do not mix clocks. The ``core_clk`` flops fill chains 0 to 14,
+balanced by length, and the ``apb_clk`` flops form chain 15. The memories are not scanned. Four
+reset synchronizer flops and the core-reset flag stay off the chains, and ``test_mode`` bypasses
+the synchronizers. Chain k runs from ``scan_in[k]`` to ``scan_out[k]``, and both clocks run at
+10 ns while it shifts.
 
-Both are extracted timing models of the ``func`` mode, written one corner per session from
-``views.sdc`` after a fresh extraction. With both corners in one session the fast model would
-take the slow corner's clock-to-output times and hide hold at the chip. ``views.sdc`` is the
-``func`` constraints without the driving cells, which the model would otherwise count into
-every arc. It keeps the clocks, uncertainty, derates, case analysis and port delays.
+.. list-table::
+   :header-rows: 1
 
-The models serve the chip's timing of the ``func`` mode, setup at SS and hold at SS and FF, with
-the chip's own drivers and loads. They do not cover:
+   * - chain
+     - clock
+     - flops
+     - at ``scan_out``
+     - first flop, at ``scan_in``
+     - last flop, at ``scan_out``
+   * - 0
+     - ``core_clk``
+     - 473
+     - inverted
+     - ``u_datapath.g_nco[2].u_nco.table_word[29]``
+     - ``u_datapath.g_nco[1].u_nco.lookup``
+   * - 1
+     - ``core_clk``
+     - 474
+     - direct
+     - ``u_access.u_request.q[37]``
+     - ``u_datapath.g_nco[0].u_nco.phase[29]``
+   * - 2
+     - ``core_clk``
+     - 473
+     - inverted
+     - ``u_access.u_request.q[27]``
+     - ``u_datapath.g_nco[0].u_nco.fcw[28]``
+   * - 3
+     - ``core_clk``
+     - 473
+     - inverted
+     - ``u_datapath.g_nco[1].u_nco.phase[12]``
+     - ``u_datapath.g_nco[1].u_nco.phase[4]``
+   * - 4
+     - ``core_clk``
+     - 474
+     - direct
+     - ``u_datapath.g_nco[1].u_nco.phase[0]``
+     - ``u_datapath.g_nco[2].u_nco.phase[2]``
+   * - 5
+     - ``core_clk``
+     - 473
+     - inverted
+     - ``u_delay_line.swap_track[1]``
+     - ``u_delay_line.swap_track[2]``
+   * - 6
+     - ``core_clk``
+     - 473
+     - inverted
+     - ``u_delay_line.swap_track[8]``
+     - ``u_core_reset.stretch[2]``
+   * - 7
+     - ``core_clk``
+     - 474
+     - direct
+     - ``u_core_reset.released_q``
+     - ``u_delay_line.sample_track[11]``
+   * - 8
+     - ``core_clk``
+     - 473
+     - inverted
+     - ``u_delay_line.sample_track[12]``
+     - ``u_delay_line.sample_track[13]``
+   * - 9
+     - ``core_clk``
+     - 473
+     - inverted
+     - ``u_delay_line.sample_track[15]``
+     - ``u_delay_line.active_delay[7]``
+   * - 10
+     - ``core_clk``
+     - 474
+     - direct
+     - ``u_datapath.u_rank_b.g_multiplier[0].u_multiplier.a_i[9]``
+     - ``u_datapath.u_rank_b.g_multiplier[0].u_multiplier.cross_iq[17]``
+   * - 11
+     - ``core_clk``
+     - 473
+     - inverted
+     - ``u_delay_line.fill[1]``
+     - ``u_delay_line.line_index[4]``
+   * - 12
+     - ``core_clk``
+     - 473
+     - inverted
+     - ``u_delay_line.line_index[5]``
+     - ``u_datapath.u_output_selector.term_i[43]``
+   * - 13
+     - ``core_clk``
+     - 474
+     - direct
+     - ``u_datapath.u_output_selector.term_i[56]``
+     - ``u_datapath.u_output_selector.term_i[50]``
+   * - 14
+     - ``core_clk``
+     - 473
+     - inverted
+     - ``u_datapath.u_output_selector.term_i[15]``
+     - ``u_datapath.u_output_selector.term_i[22]``
+   * - 15
+     - ``apb_clk``
+     - 520
+     - direct
+     - ``u_apb.u_access.q[41]``
+     - ``u_apb.reset_stages[0]``
 
-- the ``shift`` mode and capture cycles (``scan_en`` and ``test_mode`` are held at 0 and have no
-  arcs),
-- the TT corner, since no typical model is written,
-- power, since the models hold no power tables (the sign-off figure is 83.7 mW at TT),
-- ``apb_paddr[1:0]``, which nothing reads (the interface ignores the byte address bits).
+The flop names drop the netlist's cell suffix (``$_DFF_P_`` and the like). There are 7,620 flops
+on the chains. The table is the trace of ``make scan-shift`` on the route-5 netlist, which agrees
+with the stitching report (``build/pimb/reports/6_scan_stitch/scan_chains.rpt``, which lists every
+chain flop by flop). The same run shifted 1,010 to 1,104 bits through every chain with no
+mismatch (``build/checks/scan/shift.log``).
 
-The early clock-to-output times stand in timing groups marked with an ``sdf_cond``, beside the
-late ones. The ``area`` in the models is the die's 28,926.1 um2, which the views stage writes in
-place of the cells' 13,831.7 um2 that the model writer gives. Where the
-chip needs more than the models give, for instance shift timing, it times the block flat from
-``pimb.v`` and a SPEF file, with ``pimb.sdc`` for ``func`` or the shift constraints of this
-repository (``constraints/shift.sdc``). The kit has one set of RC rules, so ``pimb_slow.spef`` and
-``pimb_fast.spef`` carry the same parasitics.
+The chains were stitched from each flop's inverted output (QN) to the next flop's scan input,
+since ASAP7 flops have no true output. Each hop inverts, so a chain of odd length shows at
+``scan_out`` the complement of what entered ``scan_in``. The tester compares the 473-flop chains
+against the inverted stream and the others directly. Within a chain neighbouring cells hold
+opposite polarities, so a pattern generator takes each cell's polarity from the traced netlist.
+
+Power and leakage
+-----------------
+
+The sign-off measures power at TT on the workload's traffic window, at the full sample rate and
+the 491.52 MSps pattern (run signoff-9):
+
+=============================  ==========
+part                           power (mW)
+=============================  ==========
+memories (estimate)            54.5
+combinational cells            16.7
+sequential cells               9.7
+clock tree                     3.9
+total                          84.8
+=============================  ==========
+
+Of the total, 43.6 mW internal, 13.8 mW switching and 1.4 mW leakage power come from the
+Liberty of the cells and memories at the workload's activity. The other 26.0 mW is the
+specification's 3 mW for each delay-line macro and 2 mW for each table, which the sign-off adds,
+so the memories' 54.5 mW is an estimate. The eight copies draw about 0.68 W at the workload.
+
+``make leakage`` gives the leakage of the route-5 layout at each corner, each corner's Liberty read
+in a session of its own with no activity (``scripts/leakage.tcl``):
+
+=======  ==============  ===================  ================  ===========
+corner   conditions      standard cells (mW)  memories (mW)     total (mW)
+=======  ==============  ===================  ================  ===========
+SS       0.63 V, 100 C   1.145                1.289             2.434
+TT       0.70 V, 25 C    0.155                1.289             1.444
+FF       0.77 V, 0 C     0.094                1.289             1.383
+=======  ==============  ===================  ================  ===========
+
+The memories' leakage is only what their Liberty gives, 128.9 uW a macro from the one typical view
+(0.7 V, 25 C), so it is the same at every corner and is an estimate. Taps, fill and decaps have no
+Liberty view in the kit and count as zero. The cells' leakage at SS is about seven times that at
+TT, because the SS corner is at 100 C.
+
+Hand-off views
+--------------
+
+The abstract, the timing models and the constraints of each mode are committed in ``views/``,
+copied by ``make views-commit`` from the build of route-5. The sign-off compares each with the one
+just built, and signoff-9 found them equal.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents and conditions
+   * - ``views/pimb.lef``
+     - abstract: outline, pins and obstructions, R0 only
+   * - ``views/pimb_slow.lib``
+     - timing model of ``func``, SS (0.63 V, 100 C), LVT and SLVT SS cells, time in ps and
+       capacitance in fF
+   * - ``views/pimb_fast.lib``
+     - timing model of ``func``, FF (0.77 V, 0 C), LVT and SLVT FF cells, same units
+   * - ``views/pimb_func.sdc``
+     - ``func`` constraints as the timer resolves them on the final database
+   * - ``views/pimb_shift.sdc``
+     - ``shift`` constraints, likewise
+   * - ``views/pimb_capture.sdc``
+     - ``capture`` constraints, likewise
+
+The models are extracted timing models of the ``func`` mode only. Each corner is written in a
+session of its own after a fresh extraction, because with both corners in one session the fast
+model would take the slow corner's clock-to-output times and hide hold at the chip. They are
+written from the ``func`` constraints without the driving cells, which the model would otherwise
+count into every arc, and keep the clocks, uncertainty, derates, case analysis and port delays.
+The clock pins carry the routed tree of route-5 as clock-tree-path arcs (see Clocks), so the
+models assume the insertion delay given there and no ideal clock. The early clock-to-output times
+stand in timing groups marked with an ``sdf_cond``, beside the late ones. The models hold no power
+tables. Their ``area`` is the die's 28,926.1 um2, which the views stage writes in place of the
+cells' area that the model writer gives.
+
+The models serve the chip's timing of ``func``, setup at SS and hold at SS and FF, with the chip's
+own drivers and loads. They do not cover ``shift`` and ``capture`` (``scan_en`` and ``test_mode``
+are held at 0 and have no arcs), the TT corner, power, or ``apb_paddr[1:0]``, which nothing reads.
+``make views-check`` found every compared arc of both models within its allowance of the
+sign-off's flat timing of signoff-9.
+
+The mode constraints are written by the timer from ``constraints/func.sdc``, ``shift.sdc`` and
+``capture.sdc`` on the final database with its extracted parasitics, in ps and fF. They resolve
+the port delays that count from the mean clock arrival into ``-reference_pin`` delays on one
+register near that arrival (``u_datapath.u_rank_b.g_multiplier[2].u_multiplier.rounding[6]`` for
+``core_clk`` and ``u_apb.g_slot[9].u_slot.q[0]`` for ``apb_clk``), every pattern into single ports,
+and in ``func`` the query of clear pins into the ten clear pins of the reset synchronizers and the
+core-reset flag. They set propagated clocks and keep the ``BUFx4_ASAP7_75t_L`` driving cells,
+without a library name so that either corner's libraries read them, and the 4 fF loads. The chip uses them where it times
+the block flat from the netlist and a SPEF file, for instance in ``shift`` and ``capture``.
+
+The stream, the netlist, the DEF and the parasitics stay in the build folder, and ``make
+views-checksums`` lists them (route-5):
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - bytes
+     - SHA-256, first 16 digits
+     - contents
+   * - ``build/pimb/final/pimb.gds``
+     - 92,974,516
+     - ``4d3a5a5b0243b06a``
+     - layout stream, with the ten memories as empty cells
+   * - ``build/pimb/final/pimb.v``
+     - 17,246,573
+     - ``c33c396d6f5d85c8``
+     - final netlist, without taps, fill and decaps, and without supply ports
+   * - ``build/pimb/final/pimb.def``
+     - 78,576,341
+     - ``437b97c3300f6842``
+     - routed layout, with taps, fill and supply grid
+   * - ``build/pimb/final/pimb_slow.spef``
+     - 69,753,674
+     - ``17fa531b356195e1``
+     - parasitics for the SS model
+   * - ``build/pimb/final/pimb_fast.spef``
+     - 69,753,792
+     - ``3bf51e5c04a7f626``
+     - parasitics for the FF model
+
+The stream's header records the time at which it was written, so its checksum changes with every
+build. The one above is the stream that signoff-9 checked. The DEF, netlist, parasitics, LEF,
+models and mode constraints came out identical when the final stage and the views were built again
+from the same routed database. The kit has one set of RC rules, so both SPEF files carry the same
+parasitics, but they come from separate extractions whose node numbers differ.
 
 Memories
 --------
@@ -417,8 +625,8 @@ Memories
 The block holds four ``fakeram7_256x32`` (NCO tables) and six ``fakeram_256x64`` (delay line).
 The kit gives them a typical timing view only. Both corners read that view, and the constraints
 derate it by 10 % each way, so every path through a memory, in the models as in the block's
-sign-off, is an estimate. Their power is the specification's estimate, so the power and IR
-figures are estimates too.
+sign-off, is an estimate. Their power is their typical view's figure with the specification's
+estimate added, so the power, leakage and IR figures are estimates too.
 
 The kit has no layout for these memories. ``pimb.gds`` holds the ten instances as empty cells
 named after their masters, and the block's DRC and LVS took them as their LEF pins. The chip's
@@ -427,15 +635,17 @@ stream-out must bring the memories' layout.
 What the chip provides
 ----------------------
 
+- Every copy placed R0, with x + 0.012 um on a chip M5 track.
 - ``core_clk`` at 1.0 GHz and ``apb_clk`` at 100 MHz, asynchronous to each other, both at 10 ns
-  in shift, with the trees balanced to the block's insertion delay.
+  in test, with the trees balanced to each copy's insertion delay.
 - Resets from any source and at any time, with the clocks running. No chip synchronizer is
   needed.
-- The M8 and M9 supply grid landing on the ten M7 strap pairs, with its own drop in the chip's
-  IR budget.
+- The M8 and M9 supply grid landing on the ten M7 strap pairs of every copy, with its own drop
+  within the chip's budget less the block's 3 %.
 - No chip signals on M8 or M9 over the block.
-- ``scan_en`` and ``test_mode`` at 0 in functional operation, and the 16 chains and both controls
-  from the chip's test access.
+- ``scan_en`` and ``test_mode`` at 0 in functional operation, and in test the sequence above,
+  with reset pulses only in capture cycles and one capture clock per cycle.
+- The 16 chains and both test controls from the chip's test access.
 - Carrier strobes that are equal in every cycle and at least two cycles apart (the interface
   note, section Samples).
 - The memories' layout at stream-out.
@@ -443,8 +653,14 @@ What the chip provides
 Checks and their limits
 -----------------------
 
-The whole sign-off of signoff-5 passed at SS, TT and FF in both modes, with +38.4 ps of setup
-slack at SS and +4.0 ps of hold slack at FF. DRC ran the flow's deck on 62 of the die's 308
-windows and did not judge 18,819 markers in 15 rules that stock blocks also break. ASAP7 has no
-LVS deck, so LVS traced metal and vias to the cells' pins. The kit has no antenna rules, and the
-LEF carries no antenna data.
+The whole sign-off of signoff-9 passed at SS, TT and FF in ``func``, ``shift`` and ``capture``,
+with +35.8 ps of setup slack at SS in ``func`` and +13.9 ps of hold slack at FF, the worst hold in
+every mode. The hold target of +10 ps leaves room for the chip, which times eight copies flat and
+where hold inside a block has come out 4 to 6 ps worse than the block alone. The crossbar transfers
+close as single-cycle paths with no timing exception (record Crossbar transfers on the signed-off
+layout, in ``runs/``).
+
+DRC ran the flow's deck on 62 of the die's 308 windows and did not judge 18,923 markers in 15
+rules that stock blocks also break. ASAP7 has no LVS deck, so LVS traced metal and vias to the
+cells' pins. The kit has no antenna rules, and the LEF carries no antenna data. The RTL check
+proves 22,540 of 23,724 compare points, and the other 1,184 rest on 20,000 random cycles.

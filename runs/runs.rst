@@ -171,12 +171,12 @@ memories.
      - 0 router markers, drc pass
      - 60,853, 8,698 um2
      - Closure in func, shift and capture
-   * - crossbar-9
-     - the sign-off's timing of the crossbar transfers on route-5
-     - see record
+   * - crossbar-1
+     - the sign-off's timing of the crossbar transfers on route-5, func at SS
+     - +537.0 (worst crossbar transfer)
      - 0
-     - not timed
+     - +121.7 at SS (worst crossbar transfer)
      - not run
      - not run
      - as route-5
-     - Crossbar transfers on route-5
+     - Crossbar transfers on the signed-off layout
