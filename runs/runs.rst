@@ -180,3 +180,12 @@ memories.
      - not run
      - as route-5
      - Crossbar transfers on the signed-off layout
+   * - route-5, signoff-10, release-1
+     - release 1.0: ``make signoff`` and ``--release`` from a clean clone of commit 723fe40
+     - +35.8 (sign-off)
+     - 0
+     - +13.9 (sign-off, every mode)
+     - 0
+     - 0 router markers, drc pass
+     - 60,853, 8,698 um2
+     - Release 1.0
