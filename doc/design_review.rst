@@ -8,7 +8,7 @@ could be shown with a failing case. The plan was then fixed as
 listed, and the specification carries the fixes. Runs named ``test=...`` are testbench runs of
 the sign-off bench check, and the other runs are those of the run records.
 
-Rows C1 to C15 are changes that the design makes against the reviewed plan. They are listed here
+Rows D1 to D15 are changes that the design makes against the reviewed plan. They are listed here
 so that the next review sees them. Rows R1 to R3 are cases from a second read of the plan, again by
 reading alone, each of which held for the plan. Each was then run on the design as built. Rows
 S1 to S4 are findings against the signed-off block of route-4 that closure for the chip had to
@@ -149,45 +149,45 @@ answer.
      - minor
      - A channel of about 10 um between the columns.
      - ``place-4``
-   * - C1
+   * - D1
      - The plan read the delay line one edge after the term register, although the read address
        depends only on the sample count and the delay. Latency 22.
      - change
      - The delay line is read on the term register's edge (slot 0) and written on the next
        (slot 1). Latency 21, which is 7 + 2L for loop L, and three spare cycles for wire stages.
      - ``test=workload`` (latency_cycles 21), ``test=delays``
-   * - C2
+   * - D2
      - After a core reset the APB side refuses core resources until its flag clears, which can be
        up to 9 ``apb_clk`` cycles after the core is out of reset. Software could not see when.
      - change
      - COMMAND.CORE_READY. Every access to a core resource ends with PSLVERR while it reads 0.
      - ``test=core_reset``
-   * - C3
+   * - D3
      - A late swap, or a CANCEL racing the swap sample, leaves software unable to tell which
        sample took the new configuration.
      - change
      - SWAP_SAMPLE holds the number of the swap sample, and STATUS.LATE marks S different from
        SWAP_AT.
      - ``test=swap``
-   * - C4
+   * - D4
      - The plan gave PSLVERR only for shadow writes while armed and delays above 512. An unmapped
        address, a write to a read-only register, ARM with CANCEL, or a second ARM had no outcome.
      - change
      - Each ends with PSLVERR and no effect, and a read that fails returns 0. CANCEL while not
        armed is not an error.
      - ``test=errors``
-   * - C5
+   * - D5
      - An ARM written just before an APB reset may be crossing when the reset clears ARMED.
      - change
      - An ARM less than 8 ``apb_clk`` cycles before the reset may or may not be accepted, and is
        never applied in part.
      - ``test=apb_reset``
-   * - C6
+   * - D6
      - The core sets a STATUS bit in the cycle in which software clears it.
      - change
      - The set wins and the bit reads 1.
      - ``test=strobes``
-   * - C7
+   * - D7
      - ``core_rst_n`` falls just before edge E0, with a strobe sampled and an output due at E0.
        The synchronized reset is registered once more before it fans out to about 7,600
        registers, so that this net has a whole cycle, and the core still runs normally at E0.
@@ -196,7 +196,7 @@ answer.
      - The core runs normally at E0 and is in reset from E0 + 1. A strobe sampled at E0 is taken
        and an output due at E0 is delivered.
      - ``test=core_reset``, ``test=delays``, ``test=tables``
-   * - C8
+   * - D8
      - An access to a core resource starts just after ``core_rst_n`` falls. The flag reaches the
        APB logic through a two-stage synchronizer, so the access can still see CORE_READY = 1,
        and the plan gave it no outcome.
@@ -205,14 +205,14 @@ answer.
        that starts earlier may complete normally, and one that is waiting for the core when the
        reset begins ends with PSLVERR or completes with a value held no later than E0 + 1.
      - ``test=core_reset``
-   * - C9
+   * - D9
      - The plan set DONE when the last stage had switched, which names no edge, so DONE, LATE and
        SWAP_SAMPLE could not be checked against the outputs.
      - change
      - They are set at edge t0(S) + 21, when sample S leaves the output register, and ARMED reads
        0 within 9 ``apb_clk`` cycles after that edge.
      - ``test=swap``
-   * - C10
+   * - D10
      - A CANCEL written before the core has accepted the arm, or one racing sample S. The plan
        gave neither a bound nor an outcome.
      - change
@@ -222,7 +222,7 @@ answer.
        DONE. Exactly one of DONE and CANCELLED ends every accepted swap that a core reset does
        not end.
      - ``test=swap``
-   * - C11
+   * - D11
      - An APB access whose setup phase is sampled at F1 + 1, where F1 is the first ``apb_clk``
        edge at which ``apb_rst_n`` is sampled high. The APB logic is still held by its
        synchronizer at that edge, and the plan gave the access no outcome.
@@ -230,7 +230,7 @@ answer.
      - An access is served from a setup phase at F1 + 2. One at F1 + 1 or earlier has no effect
        and either gets no response or ends with PSLVERR, and the order is free.
      - ``test=apb_reset``
-   * - C12
+   * - D12
      - In ``shift`` run route-1 missed hold on 474 paths from ``apb_clk`` to ``core_clk`` that end
        on data inputs (-87 ps at SS) and removal at 4 synchronizer clear pins (-48 ps). The shift
        constraints lacked the crossing and reset exceptions of the functional ones.
@@ -240,7 +240,7 @@ answer.
        keeps the raw resets that ``test_mode`` passes around the synchronizers out of the shift
        paths. Padding was not taken, at about 2,000 hold buffers.
      - ``route-1``, ``route-2``, sign-off slack in ``shift`` at SS, TT and FF
-   * - C13
+   * - D13
      - Memories stacked directly on one another. The upper memory's lowest pin lies 0.048 um
        above the lower one's M4 obstruction, where no wire reaches it without a spacing fault.
        Run route-1 left 5 M4 spacing markers, one per stack.
@@ -248,14 +248,14 @@ answer.
      - Stacked memories stand 0.48 um (ten M4 pitches) apart, and each memory block is 84.5 um
        high.
      - ``route-2``, 0 router violations
-   * - C14
+   * - D14
      - The plan states what test_mode bypasses but not what the ports show in the capture cycles
        of a scan test. A mutant that breaks the bypass went unseen by the bench.
      - change
      - The interface states the capture behaviour: with test_mode at 1 and scan_en at 0 the
        first strobe after a core reset is taken at E1 + 64 and an APB setup at F1 is served.
      - ``test=core_reset``, ``test=apb_reset``
-   * - C15
+   * - D15
      - The abstract LEF obstructed the block shape by shape, which left gaps on M1 to M7 that a
        chip router could use over the block.
      - change

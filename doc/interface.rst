@@ -6,6 +6,10 @@ This note gives everything that can be seen at the ports and in the registers, i
 to build a testbench and a reference model from it. Cycle numbers count rising edges of
 ``core_clk`` unless ``apb_clk`` is named.
 
+The note describes revision 1.1. It adds one register to release 1.0, TERM_CONJ, which
+conjugates single terms. Every rule that holds only from revision 1.1 is marked so, and release
+1.0 is the same block without TERM_CONJ, with address 0x0080 unmapped.
+
 Ports
 -----
 
@@ -89,7 +93,7 @@ first strobe that can be taken is the one sampled at edge E1 + 66. While the cor
 - samples in flight are discarded;
 - the sample counter, phase accumulators, delay-line fill count, STATUS, SWAP_SAMPLE, the frame
   slot and the active configuration are cleared (every multiply slot idle, term selects 0,
-  delay 0, frequency words 0);
+  term conjugate bits 0 in revision 1.1, delay 0, frequency words 0);
 - an armed swap is cancelled without setting DONE or CANCELLED;
 - the shadow configuration and the table contents are kept.
 
@@ -255,10 +259,17 @@ gives slot s. For sample n with delay d (0 to 512, from sample n's
 configuration), the output is the eight terms of sample n - d when n ≥ d, and zero otherwise,
 whichever configuration computed sample n - d. A delay of 0 gives sample n's own terms.
 
+In revision 1.1 term t is (P\ :sub:`I`, -P\ :sub:`Q`) when bit t of TERM_CONJ is set and
+(P\ :sub:`I`, P\ :sub:`Q`) otherwise, where P is the selected slot product. Slot products are
+saturated to -2047 to 2047, so -P\ :sub:`Q` is exact and nothing is rounded or saturated again.
+The conjugation uses the TERM_CONJ of the configuration that selects the term, and it adds no
+cycle: the latency stays 21.
+
 Configuration swap
 ------------------
 
-The configuration is the 16 slot words, TERM_SEL, FCW0 to FCW3 and DELAY. Software writes it into
+The configuration is the 16 slot words, TERM_SEL, TERM_CONJ (revision 1.1), FCW0 to FCW3 and
+DELAY. Software writes it into
 the shadow registers, writes SWAP_AT and then COMMAND.ARM. When the arm reaches the core, the
 core copies the shadow and SWAP_AT in one load, so later APB writes and an APB reset cannot
 change that swap. The core accepts the arm at most 8 ``apb_clk`` cycles after the ARM write
@@ -367,6 +378,12 @@ where this note tells it to time a transfer out. Reserved bits read 0 and are ig
      - R/W
      - 0
      - [3:0] SRC0, [4] CONJ0, [11:8] SRC1, [12] CONJ1, [18:16] SCALE, [24] ACTIVE
+   * - 0x0080
+     - TERM_CONJ (revision 1.1)
+     - APB (shadow)
+     - R/W
+     - 0
+     - [t] conjugate term t, for t = 0 to 7; bits 31:8 are reserved
    * - 0x1000 + 0x400k + 4e
      - TABLE k, word e
      - core
@@ -381,7 +398,7 @@ Each of these ends with PSLVERR and has no effect. A read that ends with PSLVERR
 
 - an address that is not in the map;
 - a write to ID, SAMPLE_COUNT or SWAP_SAMPLE;
-- a write to a shadow register or SWAP_AT while ARMED is 1;
+- a write to a shadow register (TERM_CONJ included, in revision 1.1) or SWAP_AT while ARMED is 1;
 - a write to DELAY whose bits 9:0 hold a value above 512 (bits 31:10 are reserved);
 - a COMMAND write with both ARM and CANCEL set, or ARM while ARMED is 1;
 - any access to a core resource while CORE_READY is 0.
