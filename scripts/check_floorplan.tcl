@@ -56,6 +56,21 @@ if {[info exists ::env(CHECK_SWAP_PINS)]} {
   puts "swapped $first and $second, written to $::env(CHECK_WRITE_DEF)"
 }
 
+# Another, for a routed layout: one net gets a wire on the layer above the top one.
+if {[info exists ::env(CHECK_RAISE_WIRE)]} {
+  set net [$block findNet $::env(CHECK_RAISE_WIRE)]
+  set layer [[[$tech findLayer $top_layer] getUpperLayer] getUpperLayer]
+  set area [$block getCoreArea]
+  set encoder [odb::dbWireEncoder]
+  $encoder append [$net getWire]
+  $encoder newPath $layer ROUTED
+  $encoder addPoint [$area xMin] [$area yMin]
+  $encoder addPoint [$area xMax] [$area yMin]
+  $encoder end
+  write_def $::env(CHECK_WRITE_DEF)
+  puts "[$net getName] has a wire on [$layer getName], written to $::env(CHECK_WRITE_DEF)"
+}
+
 # OUTLINE
 set die  [$block getDieArea]
 set core [$block getCoreArea]
@@ -308,6 +323,39 @@ foreach net [$block getNets] {
   }
 }
 check {$high_wires == 0} "no supply wire above $top_layer ($high_wires found)"
+
+# Signal wires exist only in a routed layout.
+set routed_nets 0
+set high_nets {}
+set decoder [odb::dbWireDecoder]
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {[$net isSpecial] || $wire eq "NULL"} {
+    continue
+  }
+  incr routed_nets
+  set high 0
+  $decoder begin $wire
+  while {!$high && [set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    set layers [list [$decoder getLayer]]
+    if {$opcode == $odb::dbWireDecoder_TECH_VIA} {
+      lappend layers [[$decoder getTechVia] getTopLayer]
+    } elseif {$opcode == $odb::dbWireDecoder_VIA} {
+      lappend layers [[$decoder getVia] getTopLayer]
+    }
+    foreach layer $layers {
+      if {$layer ne "NULL" && [$layer getRoutingLevel] > $top_level} {
+        set high 1
+      }
+    }
+  }
+  if {$high} {
+    lappend high_nets [$net getName]
+  }
+}
+if {$routed_nets > 0} {
+  check {[llength $high_nets] == 0} "no signal wire above $top_layer in $routed_nets routed nets ([llength $high_nets] found) [lrange $high_nets 0 4]"
+}
 
 # SUPPLIES
 set unconnected {}

@@ -49,6 +49,16 @@ scan-shift-test-inputs: scan-shift-inputs
 	python3 tests/scan/break_chain.py --netlist $(CHECK_NETLIST) --pins $(CELL_PINS) --chain 5 --output $(SCAN_DIR)/broken.v
 	printf '%s\n' $(CELL_MODELS) $(MEMORY_MODELS) $(SCAN_DIR)/broken.v tests/scan/scan_shift_tb.sv > $(SCAN_DIR)/broken_files.f
 
+# SCAN CHAIN TABLE
+# The chains of the final netlist for hand-off, written only from a trace that passes.
+SCAN_TABLE := $(PIMB_BUILD)/final/pimb_scan_chains.txt
+
+.PHONY: scan-chain-table
+scan-chain-table: $(SCAN_TABLE)
+$(SCAN_TABLE): $(FINAL_NETLIST) $(CELL_PINS) tests/scan/scan_chains.py scripts/flat_netlist.py
+	python3 tests/scan/scan_chains.py --netlist $(FINAL_NETLIST) --pins $(CELL_PINS) --table $@
+	cat $@
+
 # X CHECK
 # The synthesized netlist has no chains yet, so its run shifts without a trace.
 xcheck-inputs: $(CELL_MODELS) $(SYNTH_NETLIST) $(CHECK_NETLIST)

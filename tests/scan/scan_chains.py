@@ -15,7 +15,8 @@ def trace(netlist, index):
     net = scan_input
     flops = []
     on_chain = set()
-    inversions = 0
+    inverters = 0
+    inverted_outputs = 0
     buffers = 0
     while True:
         successors = netlist.chain_successors(net)
@@ -24,7 +25,7 @@ def trace(netlist, index):
             names = ', '.join(successor[1] for successor in successors[:4])
             raise NetlistError(f'chain {index}: {len(successors)} successors after {after} {names}')
         kind, name, passed, cells = successors[0]
-        inversions += passed
+        inverters += passed
         buffers += cells
         if kind == 'port':
             if name != expected_end:
@@ -39,20 +40,44 @@ def trace(netlist, index):
         outputs = [pin for pin in role['outputs'] if pin in connections]
         if len(outputs) != 1:
             raise NetlistError(f'chain {index}: {name} drives {len(outputs)} scan outputs')
-        inversions += role['outputs'][outputs[0]] == 'inverted'
+        inverted_outputs += role['outputs'][outputs[0]] == 'inverted'
         net = connections[outputs[0]]
     clocks = sorted({netlist.clock_port(flop) or 'none' for flop in flops})
-    return {'index': index, 'length': len(flops), 'inverts': inversions % 2, 'clocks': clocks, 'flops': flops,
-            'buffers': buffers,
+    return {'index': index, 'length': len(flops), 'inverts': (inverters + inverted_outputs) % 2, 'clocks': clocks,
+            'flops': flops, 'buffers': buffers, 'inverters': inverters, 'inverted_outputs': inverted_outputs,
+            'scan_in': scan_input, 'scan_out': expected_end,
             'first': flops[0] if flops else '', 'last': flops[-1] if flops else ''}
 
 
+# HAND-OFF TABLE
+# Written only from a clean trace, with nothing from the run itself, so that the same netlist
+# always gives the same bytes.
+TABLE_COLUMNS = ('chain', 'clock', 'scan_in', 'scan_out', 'length', 'qn_outputs', 'inverters', 'parity')
+
+
+def write_table(path, chains):
+    rows = [TABLE_COLUMNS]
+    for chain in chains:
+        rows.append((str(chain['index']), chain['clocks'][0], chain['scan_in'], chain['scan_out'], str(chain['length']),
+                     str(chain['inverted_outputs']), str(chain['inverters']),
+                     'inverted' if chain['inverts'] else 'direct'))
+    widths = [max(len(row[column]) for row in rows) for column in range(len(TABLE_COLUMNS))]
+    lines = ['# pimb scan chains, generated from the final netlist by tests/scan/scan_chains.py',
+             '# A chain is inverted when its QN outputs and inverters add up to an odd number.']
+    for row in rows:
+        lines.append('  '.join(value.ljust(width) for value, width in zip(row, widths)).rstrip())
+    with open(path, 'w') as stream:
+        stream.write('\n'.join(lines) + '\n')
+
+
 def main():
-    parser = argparse.ArgumentParser(description='Traces the scan chains of a flat netlist for the shift bench.')
+    parser = argparse.ArgumentParser(
+        description='Traces the scan chains of a flat netlist for the shift bench and the hand-off table.')
     parser.add_argument('--netlist', required=True)
     parser.add_argument('--pins', required=True, help='pin file written beside the cell models')
     parser.add_argument('--chains', type=int, default=16)
-    parser.add_argument('--plusargs', required=True, help='file of plusargs for the bench')
+    parser.add_argument('--plusargs', help='file of plusargs for the bench')
+    parser.add_argument('--table', help='hand-off table of the chains, written only when the trace passes')
     arguments = parser.parse_args()
 
     with open(arguments.pins) as stream:
@@ -83,10 +108,14 @@ def main():
     print(f'{chained} flops on {arguments.chains} chains, {len(scan_flops)} scan flops in the netlist')
     if chained != len(scan_flops):
         failures.append(f'{len(scan_flops) - chained} scan flops are on no chain')
-    with open(arguments.plusargs, 'w') as stream:
-        stream.write('\n'.join(lines) + '\n')
+    if arguments.plusargs:
+        with open(arguments.plusargs, 'w') as stream:
+            stream.write('\n'.join(lines) + '\n')
     if failures:
         sys.exit('SCAN TRACE FAIL: ' + '; '.join(failures))
+    if arguments.table:
+        write_table(arguments.table, chains)
+        print(f'chain table written to {arguments.table}')
 
 
 if __name__ == '__main__':
