@@ -196,6 +196,7 @@ OWN_CHECKS := check-floorplan check-floorplan-test scan-shift scan-shift-test xc
 signoff: final gds views
 	signoff run signoff/pimb.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 	$(MAKE) own-checks
+	$(MAKE) signoff-eco
 
 own-checks:
 	$(MAKE) $(OWN_CHECKS)
@@ -215,3 +216,7 @@ test:
 
 early: $(BUILD)/7_detail_place.odb
 	signoff run signoff/pimb.toml --early $(BUILD)/7_detail_place.def
+
+# REVISION 1.1
+include eco/eco.mk
+include scripts/eco_checks.mk
