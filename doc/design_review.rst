@@ -12,7 +12,8 @@ Rows D1 to D15 are changes that the design makes against the reviewed plan. They
 so that the next review sees them. Rows R1 to R3 are cases from a second read of the plan, again by
 reading alone, each of which held for the plan. Each was then run on the design as built. Rows
 S1 to S4 are findings against the signed-off block of route-4 that closure for the chip had to
-answer.
+answer. Rows C1 to C5 are the findings against the plan of revision 1.1, term
+conjugation by functional ECO, each with the run or test of the ECO that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -339,3 +340,48 @@ answer.
        joined by the datapath's wiring, 30 on the datapath and 108 on the APB slave under the
        rules of an APB3 master. 91 and 93 rest on reasoning, as stated.
      - ``make mutant-proofs``, ``make mutant-proofs-test``
+   * - C1
+     - New flops hung on the nearest clock gate. Active bits beside the term registers would land
+       on the term gate, so an armed TERM_CONJ would act at the next sample instead of at S and
+       stay after a CANCEL. Pending bits on the select gate would arrive one swap late, and
+       shadow bits on the TERM_SEL gate would load on a TERM_SEL write.
+     - serious
+     - Fixed. Each new register keeps the clock and gate of the copy's netlist: pending bits on
+       the pending bank's gate, active bits on the select gate, shadow bits on a gate of their
+       own. The patch stage takes each register's clock from its gate's tree.
+     - ECO bench run test=swap, stages "swap of TERM_CONJ alone" (armed 150 samples ahead of
+       S, sample for sample, phase probe) and "swap of TERM_CONJ alone, cancelled";
+       equivalence of the ECO netlist (pimb-eco, equiv and rtl); register comparison in the
+       record Revision 1.1 by functional ECO
+   * - C2
+     - New ``apb_clk`` shadow flops placed beside the core's pending bank join a core chain.
+       Shift timing has no hold check between the clocks, so that hop is never timed, and a
+       474-flop chain changes its inversion parity.
+     - serious
+     - Fixed. ``apb_clk`` flops join chain 15 and ``core_clk`` flops the core chains, at most
+       one more on a chain than on another. The chains are traced again on the ECO netlist,
+       and their lengths and parities are handed off with the 1.1 views.
+     - ``make own-checks-eco`` (scan shift through all 16 chains, the trace refusing a chain on
+       both clocks); shift timing in pimb-eco; the chain table in ``views/1.1``
+   * - C3
+     - A hand-made list of patched cones misses the APB error register. Word 0x20 still decodes
+       as unmapped, so every TERM_CONJ access ends with PSLVERR and never loads.
+     - serious
+     - Fixed. The registers to patch are found by comparing the two synthesized netlists
+       register by register. The comparison finds ``u_apb.pslverr_q`` and the eight read data
+       bits besides the term Q registers.
+     - ``make eco-compare``; equivalence of the ECO netlist with the copy's (pimb-eco, equiv);
+       ECO bench run test=errors (TERM_CONJ write, reserved bits and read back, writes while
+       armed refused)
+   * - C4
+     - The frozen placement forbids moving a start cell, while repair may resize cells, which
+       moves them.
+     - minor
+     - Fixed. Start cells are locked and untouchable in the patch and the repair. Repair adds
+       buffers and resizes patch cells only. The goal on cells moved is zero.
+     - frozen check and goals of pimb-eco
+   * - C5
+     - The plan's pipeline table gives 22 cycles where release 1.0 measures 21.
+     - minor
+     - The specification's table has 21, and the conjugation adds no stage.
+     - ECO bench run test=workload, FIGURE latency_cycles 21

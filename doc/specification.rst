@@ -512,3 +512,22 @@ The workload run prints ``FIGURE latency_cycles`` and ``FIGURE samples_per_kcycl
 samples per 1,000 cycles at the full carrier rate), which the limits read as
 ``bench_latency_cycles`` and ``bench_samples_per_kcycle``. It measures a latency of 21 cycles and
 500.00 samples per 1,000 cycles, one output in every second cycle.
+
+Revision 1.1
+------------
+
+Revision 1.1 adds TERM_CONJ, one conjugate bit for each term, so that a product and its mirror
+image come from one multiply chain. The register and its rules are in the interface note. The
+bits travel with the configuration: a shadow register on a clock gate of its own in the APB
+domain, eight bits at the top of the core's pending bank, which keeps its gate and its qualified
+crossing, and active bits on the output selector's select gate, which loads at the swap sample.
+The negation of Q sits between the term select and the term registers, in the cycle that the
+selection already has, so the latency stays 21 cycles. Q lies in -2047 to 2047, so the negation
+is exact.
+
+Release 1.0 stays frozen. Revision 1.1 is a functional ECO on its routed database: the RTL,
+model and testbench changes are patches in ``eco/`` applied to a copy, the copy is synthesized
+alone, the registers to patch come from comparing the two netlists register by register, and a
+scripted stage puts the copy's cones into the 1.0 layout with every start cell locked. The
+revision has its own sign-off configuration, ``signoff/pimb_eco.toml``, on the same limits. The
+record Revision 1.1 by functional ECO in ``runs/`` has the registers, cells and timing.

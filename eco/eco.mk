@@ -68,6 +68,12 @@ eco-frozen: $(ECO_BUILD)/1_patch.odb
 	python3 eco/frozen_except.py $(ECO_BUILD)/reports/1_patch/patch.rpt $(ECO_BUILD)/pimb_eco_frozen.toml
 	cmp $(ECO_BUILD)/pimb_eco_frozen.toml signoff/pimb_eco_frozen.toml
 
+# The layout picture of the record, with the cells that the 1.0 layout does not have in red.
+.PHONY: eco-picture
+eco-picture: $(ECO_BUILD)/final/pimb.def eco/picture.py
+	$(or $(PYTHON_EXE),python3) eco/picture.py $(PIMB_BUILD)/final/pimb.def $(ECO_BUILD)/final/pimb.def \
+		doc/pimb_eco_cells.png $(filter-out %tech_1x_201209.lef,$(LEF_FILES))
+
 # TESTS AND SIGN-OFF
 # The copy's design, bench, mutants and coverage, as the README's test command runs them
 # for release 1.0.
