@@ -38,59 +38,56 @@ read_spef $build_dir/1_patch.spef
 report_stage 2_repair_before [stage_reports 2_repair/before]
 
 # REPAIR
-set setup_missed [expr {[worst_slack -max -corner slow] < $setup_margin}]
-set hold_missed  [expr {[worst_slack -min] < $hold_margin}]
-puts "patched layout: setup [expr {$setup_missed ? "missed" : "met"}], hold [expr {$hold_missed ? "missed" : "met"}]"
-if {$setup_missed || $hold_missed} {
-  set fill [take_out_fill]
-
-  # Start cells are locked before the repair, which otherwise nudges neighbours of the
-  # cells that it inserts or resizes. The patch's cells may grow, so they are legalized
-  # again with the new buffers.
-  set locked {}
-  set start [dict create]
-  foreach name $start_cells {
-    dict set start $name 1
-  }
-  foreach inst [$block getInsts] {
-    if {[dict exists $start [$inst getName]]} {
-      if {[$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-      }
-    }
-  }
-  global_route -start_incremental
-  if {$setup_missed} {
-    repair_timing -setup -setup_margin $setup_margin
-  }
-  if {$hold_missed} {
-    repair_timing -hold -hold_margin $hold_margin
-  }
-
-  set moved {}
-  foreach inst [$block getInsts] {
-    if {![dict exists $start [$inst getName]] && ![regexp {^(FILLER|DECAP|TAPCELL)} [[$inst getMaster] getName]]} {
-      lappend moved $inst
-    }
-  }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  lassign [put_back_fill $fill $moved ECO_REPAIR_FILL_] fill_restored fill_lost
-  puts "fill put back: $fill_restored of [llength $fill]"
-  check_placement -verbose
-  global_route -end_incremental
-
-  detailed_route -output_drc $reports/drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
-  set violations [detailed_route_num_drvs]
-  set summary [open $reports/violations.rpt w]
-  puts $summary "router violations: $violations"
-  puts $summary "repair cells added: [expr {[llength $moved] - [dict size $patch_cells]}]"
-  close $summary
-  puts "router violations: $violations"
+# Start cells are locked before the repair, which otherwise nudges neighbours of the
+# cells that it inserts or resizes. The patch's cells may grow, so they are legalized
+# again with the new buffers.
+set locked {}
+set start [dict create]
+foreach name $start_cells {
+  dict set start $name 1
 }
+foreach inst [$block getInsts] {
+  if {[dict exists $start [$inst getName]]} {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+}
+set fill [take_out_fill]
+global_route -start_incremental
+
+# The patch's cells come at the sizes that synthesis chose without wires. Setup is
+# repaired first: slew repair ahead of it left 53 endpoints up to 126 ps short, which the
+# setup repair then did not mend. Slew and capacitance follow with a fifth of each limit in
+# hand, because the rerouted APB nets came out 7% over the slew limit at sign-off while the
+# estimate here found one pin over. Hold comes last.
+repair_timing -setup -setup_margin $setup_margin
+repair_design -slew_margin 20 -cap_margin 20
+repair_timing -hold -hold_margin $hold_margin
+
+set moved {}
+foreach inst [$block getInsts] {
+  if {![dict exists $start [$inst getName]] && ![regexp {^(FILLER|DECAP|TAPCELL)} [[$inst getMaster] getName]]} {
+    lappend moved $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+lassign [put_back_fill $fill $moved ECO_REPAIR_FILL_] fill_restored fill_lost
+puts "fill put back: $fill_restored of [llength $fill]"
+check_placement -verbose
+global_route -end_incremental
+
+detailed_route -output_drc $reports/drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+set violations [detailed_route_num_drvs]
+set summary [open $reports/violations.rpt w]
+puts $summary "router violations: $violations"
+puts $summary "repair cells added: [expr {[llength $moved] - [dict size $patch_cells]}]"
+close $summary
+puts "router violations: $violations"
 write_stage 12_route_repair
 
 # REPORTS

@@ -60,7 +60,7 @@ $(ECO_BUILD)/12_route_repair.odb: eco/2_repair.tcl $(CORNER_COMMON) $(ECO_BUILD)
 	$(call ECO_RUN,2_repair)
 
 eco-final: $(ECO_BUILD)/12_route_repair.odb
-	$(MAKE) final gds views PIMB_BUILD=$(ECO_BUILD) -o $(ECO_BUILD)/12_route_repair.odb
+	$(MAKE) final gds views PIMB_BUILD=$(ECO_BUILD) -o $(ECO_BUILD)/11_detail_route.odb
 
 # The frozen table of the ECO's sign-off names what the patch removed and the new sinks.
 .PHONY: eco-frozen
