@@ -189,3 +189,67 @@ memories.
      - 0 router markers, drc pass
      - 60,853, 8,698 um2
      - Release 1.0
+   * - eco-1, eco-2
+     - ECO patch into route-5; escaped names hid 96 of the 97 changed points
+     - not timed
+     - not timed
+     - not timed
+     - 2,428 tracks (incremental route)
+     - 2,329 router violations at the end of the run
+     - 1,806 cells added, 5 removed
+     - Revision 1.1 by functional ECO
+   * - eco-3
+     - ECO patch with the old cones swept; new cells piled at the mean places
+     - not timed
+     - not timed
+     - not timed
+     - 793 tracks
+     - about 700 router violations after 36 iterations, stopped
+     - 1,806 added
+     - Revision 1.1 by functional ECO
+   * - eco-4
+     - every equal old net reused, which kept most old Q multiplexers alive
+     - not timed
+     - not timed
+     - not timed
+     - 1,067 tracks
+     - 5,894 in the first iteration, stopped
+     - 1,235 added
+     - Revision 1.1 by functional ECO
+   * - eco-5, eco-6
+     - new cells on the removed cells' sites; eco-6 with two free sites beside each
+     - not timed
+     - not timed
+     - not timed
+     - 650 and 767 tracks
+     - 2,422 and 1,349 in one 20 um square, stopped
+     - 1,510 added, 965 removed
+     - Revision 1.1 by functional ECO
+   * - eco-7
+     - at most 20 new cells in a 5 um square; repair stopped twice on fill overlaps
+     - -435.2 (flow, before repair)
+     - -10,467
+     - +3.9 (flow)
+     - 227 tracks
+     - 0 router violations
+     - 61,398, 8,766 um2
+     - Revision 1.1 by functional ECO
+   * - eco-8
+     - patch as eco-7, repair with start cells locked, final stage, GDS and views; its sign-off
+       run failed slew on one net (28 pins up to 0.343 ns) and the frozen list's bracketed names
+     - +27.9 (flow)
+     - 0
+     - +14.1 (flow)
+     - 227 tracks in the patch's incremental route
+     - 0 router violations
+     - 63,220, 8,918 um2
+     - Revision 1.1 by functional ECO
+   * - eco-9
+     - as eco-8 with slew repair after the setup repair
+     - +27.9 (flow)
+     - 0
+     - +14.1 (flow)
+     - 227 tracks in the patch's incremental route
+     - 0 router violations
+     - 63,225, 8,918 um2
+     - Revision 1.1 by functional ECO
