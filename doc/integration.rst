@@ -664,3 +664,31 @@ DRC ran the flow's deck on 62 of the die's 308 windows and did not judge 18,923 
 rules that stock blocks also break. ASAP7 has no LVS deck, so LVS traced metal and vias to the
 cells' pins. The kit has no antenna rules, and the LEF carries no antenna data. The RTL check
 proves 22,540 of 23,724 compare points, and the other 1,184 rest on 20,000 random cycles.
+
+Revision 1.1
+------------
+
+Revision 1.1 is the same block with TERM_CONJ (interface note, section APB registers), made as a
+functional ECO on the routed database of release 1.0: layout eco-9, signed off by run
+signoff-eco-1 with the one miss listed in the README. For the chip it changes this much:
+
+- Software. Address 0x0080 is TERM_CONJ. In 1.0 it was unmapped and every access ended with
+  PSLVERR. Nothing else in the register map changes, and a configuration that leaves TERM_CONJ
+  at 0 behaves as in 1.0.
+- Abstract. ``views/1.1/pimb.lef`` is byte for byte ``views/pimb.lef``: outline, pins, layers
+  and obstruction are unchanged, so the block drops into the same slots.
+- Timing models. ``views/1.1/pimb_slow.lib`` and ``pimb_fast.lib`` are written from the ECO
+  layout as the 1.0 models were. The port budgets and the worst internal slacks are those of
+  1.0 (setup +35.8 ps, hold +13.9 ps at sign-off).
+- Constraints. The three mode SDCs in ``views/1.1`` state the same constraints as 1.0's. Only the
+  register that each port delay refers to (``-reference_pin``) was chosen again by the timer.
+- Scan. Chains 5 to 12 have two more flops each (475 or 476) and chain 15 has eight more (528).
+  Every chain keeps its inversion parity. Test patterns must be generated again from the 1.1
+  netlist, with the lengths of ``views/1.1/pimb_scan_chains.txt``.
+- Clock tree. The ECO kept the 1.0 tree and hung its 24 new registers and one clock gate on
+  existing leaves. The sign-off figures of signoff-eco-1 are an insertion delay of 218.6 ps
+  (``clock_latency_ns``) and a skew of 33.8 ps (``clock_skew_ns``).
+- Power and drop. 85.5 mW at the workload (0.7 mW more than 1.0, memories estimated) and a
+  static drop of 2.24 % from the M7 pins.
+- Cells. 63,225 after routing (2,372 more than 1.0) in 8,918.1 um2, the same die of
+  28,926.1 um2.
