@@ -125,7 +125,7 @@ VIEWS_RUN ?=
 HAND_OFF_VIEWS := pimb.lef pimb_slow.lib pimb_fast.lib $(notdir $(MODE_SDCS))
 FAST_LIBERTY := $(foreach vt,LVT SLVT,$(foreach group,SIMPLE INVBUF AO OA SEQ,$(wildcard $(ASAP7_LIBS)/asap7sc7p5t_$(group)_$(vt)_FF_nldm_*.lib*)))
 VIEWS_CHECK := $(BUILD)/check/views
-VIEWS_CHECK_ARGS := --final $(FINAL) --signoff $(SIGNOFF_DIR) --out $(VIEWS_CHECK) --threads $(THREADS) \
+VIEWS_CHECK_ARGS := --final $(FINAL) --timed $(FINAL)/pimb.def --signoff $(SIGNOFF_DIR) --out $(VIEWS_CHECK) --threads $(THREADS) \
 	--liberty "slow=$(SS_LIBERTY) $(MACRO_LIBERTY)" --liberty "fast=$(FAST_LIBERTY) $(MACRO_LIBERTY)"
 
 .PHONY: views-commit views-checksums views-check views-check-test

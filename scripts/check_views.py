@@ -391,18 +391,21 @@ def sha256(path):
 
 
 # CHECKS
-def check_layout(final, signoff):
+def check_layout(final, signoff, timed):
     report = signoff / "report.json"
     if not report.is_file():
         raise CheckError(f"no {report}")
     inputs = json.loads(report.read_text()).get("inputs", {})
-    defs = {path: digest for path, digest in inputs.items() if path.endswith(".def")}
-    if len(defs) != 1:
-        raise CheckError(f"{report} names {len(defs)} layouts, not one")
-    (path, digest), = defs.items()
     ours = final / "pimb.def"
     if not ours.is_file():
         raise CheckError(f"no {ours}")
+    # An ECO's sign-off also names the layout that it started from, so the timed one is
+    # named as the sign-off's configuration names it.
+    defs = {path: digest for path, digest in inputs.items()
+            if path.endswith(".def") and (timed is None or path == timed)}
+    if len(defs) != 1:
+        raise CheckError(f"{report} names {len(defs)} layouts{'' if timed is None else ' as ' + timed}, not one")
+    (path, digest), = defs.items()
     if sha256(ours) != digest:
         raise CheckError(f"{ours} is not the layout that the sign-off timed ({path})")
     print(f"layout: {ours} is the sign-off's {path} (sha256 {digest[:16]})")
@@ -492,6 +495,7 @@ def check_model(name, model_path, signoff, corner, mode, out):
 def main():
     parser = argparse.ArgumentParser(description="Compare the hand-off views with the sign-off.")
     parser.add_argument("--final", required=True, type=Path, help="folder of the built views")
+    parser.add_argument("--timed", help="the layout as the sign-off's report names it, where it names several")
     parser.add_argument("--signoff", required=True, type=Path, help="folder of the sign-off run")
     parser.add_argument("--out", required=True, type=Path, help="folder for the sessions' scripts and logs")
     parser.add_argument("--model", action="append", default=[], metavar="NAME=LIB:CORNER",
@@ -518,7 +522,7 @@ def main():
     failures = []
     try:
         if "layout" not in arguments.skip:
-            check_layout(arguments.final, arguments.signoff)
+            check_layout(arguments.final, arguments.signoff, arguments.timed)
         if "constraints" not in arguments.skip:
             if not liberty:
                 raise CheckError("no libraries given for reading the constraints back")

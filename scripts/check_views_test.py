@@ -59,6 +59,7 @@ def main():
     parser.add_argument("--out", required=True, type=Path)
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--liberty", action="append", default=[])
+    parser.add_argument("--timed")
     arguments = parser.parse_args()
 
     bad = arguments.out / "bad"
@@ -67,6 +68,8 @@ def main():
              "--signoff", str(arguments.signoff), "--out", str(arguments.out), "--threads", str(arguments.threads)]
     for entry in arguments.liberty:
         check += ["--liberty", entry]
+    if arguments.timed:
+        check += ["--timed", arguments.timed]
     results = []
 
     # One arc's table scaled
