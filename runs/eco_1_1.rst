@@ -156,6 +156,14 @@ paths all over the die, against the 1.0 routed repair's 13 ps margin, as the 1.0
 routed repair did with 1,065 buffers. The miss stands in ``signoff/pending``, after this one
 attempt.
 
+``make own-checks-eco`` on eco-9 passed, each check with its bad-input test: the floorplan and
+pin checks on the final DEF (chains balanced at 473 to 476 and 528 flops), scan shift through all
+16 chains, the trace refusing a chain on both clocks, outputs known after reset on the copy's
+synthesized netlist and on the ECO netlist, SLVT 16.0 %, the reset stages, and the views
+against signoff-eco-1. The views check first refused to run, because the ECO's report names
+two layouts, the start and the timed one; it now takes the timed one as the configuration
+names it.
+
 Not checked or open
 -------------------
 
