@@ -171,8 +171,9 @@ Not checked or open
   315 data inputs of start flops, and only 13 drive new flops: the repair pads 1.0 paths whose
   hold, in the flow's view after the patch's incremental route, fell below the 13 ps margin that
   the 1.0 routed repair used (worst +2.3 ps before the repair, on a new port path; +14.2 ps in
-  the 1.0 flow). Why those old paths lost margin is not yet found. A repair to the 10 ps target,
-  and a patch route that leaves old nets alone, are the next attempts.
+  the 1.0 flow). A repair to 10 ps on the same patch, tried once and not kept, still added
+  1,188 hold buffers, so the margin is not the cause: over a thousand old paths lose hold in
+  the flow's view after the patch's incremental route. Why is not yet found.
 - The core reset's clear of the active conjugate bits cannot be seen at the ports: after a core
   reset every slot is idle and every term zero until a swap loads a new TERM_CONJ with the rest.
   A bench mutant that drops that clear passes every run. The equivalence check of the ECO
