@@ -7,6 +7,10 @@ TOOL_COMMANDS := gatesyn laypnr poppy eqcheck
 PNR := laypnr -exit -no_splash -threads $(THREADS)
 STA := openroad -exit -no_splash -threads $(THREADS)
 
+# HOOKS
+# The ECO's repair stage sources this file for its hold repair (see hooks/eco_hold_repair.tcl).
+export ECO_HOLD_REPAIR_TCL := tools/hooks/eco_hold_repair.tcl
+
 # LIBRARIES
 # LVT comes first because the first library sets the units; the memories come last
 ASAP7_DIR := $(FLOW_HOME)/platforms/asap7
