@@ -64,7 +64,16 @@ global_route -start_incremental
 # estimate here found one pin over. Hold comes last.
 repair_timing -setup -setup_margin $setup_margin
 repair_design -slew_margin 20 -cap_margin 20
-repair_timing -hold -hold_margin $hold_margin
+
+# Hold is repaired only at the ends under the margin: 7 on this patch, against thousands of
+# 1.0 paths that meet it with little to spare and must keep their wires. The router's own
+# form of that repair is a hook of the tools (ECO_HOLD_REPAIR_TCL); without one, the plain
+# command runs.
+if {[info exists ::env(ECO_HOLD_REPAIR_TCL)] && $::env(ECO_HOLD_REPAIR_TCL) ne ""} {
+  source $::env(ECO_HOLD_REPAIR_TCL)
+} else {
+  repair_timing -hold -hold_margin $hold_margin
+}
 
 set moved {}
 foreach inst [$block getInsts] {

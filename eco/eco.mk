@@ -56,11 +56,19 @@ $(ECO_BUILD)/1_patch.odb: eco/1_patch.tcl $(CORNER_COMMON) $(PIMB_BUILD)/13_fina
 	$(call ECO_RUN,1_patch)
 
 eco-repair: $(ECO_BUILD)/12_route_repair.odb
-$(ECO_BUILD)/12_route_repair.odb: eco/2_repair.tcl $(CORNER_COMMON) $(ECO_BUILD)/1_patch.odb
+$(ECO_BUILD)/12_route_repair.odb: eco/2_repair.tcl $(CORNER_COMMON) $(ECO_BUILD)/1_patch.odb $(ECO_HOLD_REPAIR_TCL)
 	$(call ECO_RUN,2_repair)
 
 eco-final: $(ECO_BUILD)/12_route_repair.odb
 	$(MAKE) final gds views PIMB_BUILD=$(ECO_BUILD) -o $(ECO_BUILD)/11_detail_route.odb
+
+# The 1.1 hand-off views, with the scan chain table, are copied to views/1.1 with a README
+# that names the layout run (make eco-views-commit VIEWS_RUN=NAME).
+.PHONY: eco-views-commit
+eco-views-commit:
+	$(MAKE) scan-chain-table-eco
+	python3 scripts/hand_off.py commit --final $(ECO_BUILD)/final --views views/1.1 --run "$(VIEWS_RUN)" \
+		--make "make eco-views-commit VIEWS_RUN={run}" $(HAND_OFF_VIEWS) pimb_scan_chains.txt
 
 # The frozen table of the ECO's sign-off names what the patch removed and the new sinks.
 .PHONY: eco-frozen

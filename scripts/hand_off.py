@@ -12,14 +12,15 @@ CONTENTS = {
     "pimb_func.sdc": "func constraints as the timer resolves them on the final database",
     "pimb_shift.sdc": "shift constraints as the timer resolves them on the final database",
     "pimb_capture.sdc": "capture constraints as the timer resolves them on the final database",
+    "pimb_scan_chains.txt": "scan chain table: each chain's ports, length and inversion parity, traced in the final netlist",
 }
 
 README = """Hand-off views
 ==============
 
 These files are generated. ``flow/13_final.tcl`` writes the abstract and ``flow/views.tcl`` the
-timing models and the constraints of each mode, when ``make final views`` runs. ``make
-views-commit VIEWS_RUN={run}`` then copies them here from the build folder and writes this README.
+timing models and the constraints of each mode, when ``make final views`` runs. ``{command}``
+then copies them here from the build folder and writes this README.
 None of them is edited by hand. They come from the layout of run {run}, whose final DEF has the
 SHA-256 checksum ``{checksum}``.
 
@@ -56,7 +57,8 @@ def commit(arguments):
         shutil.copyfile(arguments.final / name, arguments.views / name)
         rows.append(f"   * - ``{name}``\n     - {CONTENTS.get(name, 'generated view')}")
         print(f"{arguments.views / name}")
-    readme = README.format(run=arguments.run, checksum=sha256(layout), rows="\n".join(rows))
+    command = arguments.make_command.format(run=arguments.run)
+    readme = README.format(run=arguments.run, command=command, checksum=sha256(layout), rows="\n".join(rows))
     (arguments.views / "README.rst").write_text(readme)
     print(f"{arguments.views / 'README.rst'}")
 
@@ -82,6 +84,7 @@ def main():
     copying.add_argument("--final", required=True, type=Path)
     copying.add_argument("--views", required=True, type=Path)
     copying.add_argument("--run", default="")
+    copying.add_argument("--make", dest="make_command", default="make views-commit VIEWS_RUN={run}")
     copying.add_argument("files", nargs="+")
     listing = commands.add_parser("checksums", help="sizes and SHA-256 checksums for the release notes")
     listing.add_argument("files", nargs="+", type=Path)
