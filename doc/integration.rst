@@ -669,8 +669,8 @@ Revision 1.1
 ------------
 
 Revision 1.1 is the same block with TERM_CONJ (interface note, section APB registers), made as a
-functional ECO on the routed database of release 1.0: layout eco-9, signed off by run
-signoff-eco-1 with the one miss listed in the README. For the chip it changes this much:
+functional ECO on the routed database of release 1.0: layout eco-10, signed off by run
+signoff-eco-2 (the release state is in the README). For the chip it changes this much:
 
 - Software. Address 0x0080 is TERM_CONJ. In 1.0 it was unmapped and every access ended with
   PSLVERR. Nothing else in the register map changes, and a configuration that leaves TERM_CONJ
@@ -679,16 +679,17 @@ signoff-eco-1 with the one miss listed in the README. For the chip it changes th
   and obstruction are unchanged, so the block drops into the same slots.
 - Timing models. ``views/1.1/pimb_slow.lib`` and ``pimb_fast.lib`` are written from the ECO
   layout as the 1.0 models were. The port budgets and the worst internal slacks are those of
-  1.0 (setup +35.8 ps, hold +13.9 ps at sign-off).
+  1.0; the worst internal setup slack is 1.0's (+35.8 ps at sign-off), and the worst hold slack
+  is +11.9 ps at FF, on a scan hop of 1.0 logic (+13.9 ps in 1.0).
 - Constraints. The three mode SDCs in ``views/1.1`` state the same constraints as 1.0's. Only the
   register that each port delay refers to (``-reference_pin``) was chosen again by the timer.
 - Scan. Chains 5 to 12 have two more flops each (475 or 476) and chain 15 has eight more (528).
   Every chain keeps its inversion parity. Test patterns must be generated again from the 1.1
   netlist, with the lengths of ``views/1.1/pimb_scan_chains.txt``.
 - Clock tree. The ECO kept the 1.0 tree and hung its 24 new registers and one clock gate on
-  existing leaves. The sign-off figures of signoff-eco-1 are an insertion delay of 218.6 ps
-  (``clock_latency_ns``) and a skew of 33.8 ps (``clock_skew_ns``).
-- Power and drop. 85.5 mW at the workload (0.7 mW more than 1.0, memories estimated) and a
+  existing leaves. The sign-off figures of signoff-eco-2 are an insertion delay of 218.6 ps
+  (``clock_latency_ns``) and a skew of 34.2 ps (``clock_skew_ns``).
+- Power and drop. 85.3 mW at the workload (0.5 mW more than 1.0, memories estimated) and a
   static drop of 2.24 % from the M7 pins.
-- Cells. 63,225 after routing (2,372 more than 1.0) in 8,918.1 um2, the same die of
+- Cells. 62,036 after routing (1,183 more than 1.0) in 8,831.3 um2, the same die of
   28,926.1 um2.

@@ -58,38 +58,41 @@ to, then on the nearest site of a removed cell within 10 um, then spread to at m
 router rewires the 2,048 nets whose pins changed.
 
 ``make eco-repair`` (``eco/2_repair.tcl``) repairs setup, then slew and capacitance with a fifth
-of each limit in hand, then hold, on the extracted wires, with every start cell locked and
+of each limit in hand, then hold at the ends under the 13 ps margin alone, on the extracted wires, with every start cell locked and
 untouchable, so that only buffers are added and only patch cells are resized. Its database takes the place of the routed stage, and the 1.0 final stage, GDS and
 views run on it unchanged (``make eco-final``).
 
-=====================================  ===============  ===============  ===============
+=====================================  ===============  ===============  ================
 figure                                 1.0 (route-5)    after the patch  after the repair
-=====================================  ===============  ===============  ===============
+                                                                         (eco-10)
+=====================================  ===============  ===============  ================
 setup at SS, flow                      +35.8 ps         -435.2 ps        +27.9 ps
-hold, worst of SS and FF, flow         +13.9 ps         +3.9 ps          +14.1 ps
-cells (taps, fill, memories aside)     60,853           61,398           63,225
+hold, worst of SS and FF, flow         +14.2 ps         +3.9 ps          +13.2 ps
+cells (taps, fill, memories aside)     60,853           61,398           62,036
 router violations                      0                0                0
-=====================================  ===============  ===============  ===============
+=====================================  ===============  ===============  ================
 
 After the patch, 67 paths from the term selects through the new Q multiplexers missed at SS:
 the copy's cells are of the sizes that synthesis chose without wires, and the select decode of
 the old logic, which they now share, gained their loads. The repair added 626 buffers and
-resized 47 patch cells for setup, added four buffers for slew and 1,197 for hold, 1,827 cells
-in all.
+resized 47 patch cells for setup, and added four buffers for slew and eight for hold, 638 cells
+in all. Hold missed the margin at seven ends (worst +2.3 ps, on the new TERM_CONJ register's
+port path), and the repair took 69 seconds.
 
 .. image:: ../doc/pimb_eco_cells.png
    :width: 640
-   :alt: the ECO layout with its 3,337 new cells in red, most of them in the output selector east of centre
+   :alt: the ECO layout eco-10 with its 2,148 new cells in red, most of them in the output selector east of centre
 
-The picture (``make eco-picture``) shows the 3,337 cells that the 1.0 layout does not have: the
-new Q multiplexers and term registers east of centre beside the delay line, the read path and
-TERM_CONJ registers at the north edge, and the repair's buffers spread over the array.
+The picture (``make eco-picture`` on eco-10) shows the 2,148 cells that the 1.0 layout does not
+have: the new Q multiplexers and term registers east of centre beside the delay line, and the
+read path and TERM_CONJ registers towards the north edge, with the setup repair's buffers along
+the patch's paths.
 
 What failed on the way
 ----------------------
 
-The layout runs were made one after another in this session; the names eco-1 to eco-8 are their
-order.
+The names eco-1 to eco-10 are the order of the layout runs: eco-1 to eco-9 in one session,
+eco-10 in the next.
 
 - The first comparison found 681 points different, 584 of them memory inputs. The reader of the
   memories' bus connections kept a backslash on every bit's net name, so those nets had no
@@ -119,61 +122,76 @@ order.
   on one net of the old APB decode, which now drives 27 patch cells, saw a slew of up to
   0.343 ns against 0.32 ns at SS. The flow's own report showed the same net, but the stage had no
   slew repair. Slew repair ahead of the setup repair left 53 endpoints up to 126 ps short, so it
-  now follows the setup repair, with a fifth of the limit in hand. eco-9 is the run recorded here.
-  Its patch stage gave the same DEF at six and at eight threads.
+  now follows the setup repair, with a fifth of the limit in hand. That layout, eco-9, passed 29
+  checks of its sign-off run signoff-eco-1 and missed the goal on nets rerouted: 7,300 against
+  the ceiling of 6,040. Its patch stage gave the same DEF at six and at eight threads.
+- The miss came from the hold repair of eco-9, which added 1,197 buffers. Only seven ends were
+  under the 13 ps margin after the patch. In a trial session on the same database, the hold
+  repair fixed those in its first pass (8 buffers). From its second pass on it reported a worst
+  hold of +14.15 ps, and still went on to add 1,189 buffers on 1.0 paths that met the margin
+  (795 of them on scan inputs). The router's hold repair pads ends that meet the margin with
+  little to spare, which no limit of the block asks for. An earlier trial at a 10 ps margin
+  added 1,188 buffers, which fits the same cause. A count of the two final DEFs gave 3,337 new nets,
+  965 gone, 374 with changed pins and 2,624 rewired with the same pins. Of those 2,624, 1,443
+  had been rewired by the repair's route alone, around its buffers.
+- eco-10 keeps the patch stage of eco-9. Its repair pads only the ends under the margin, through
+  a hook of the tools (``tools/README.rst``). It added 8 hold buffers. The layout rewires 4,993
+  nets of 1.0: 2,148 new, 965 gone, 352 with changed pins and 1,528 rewired with the same pins.
+  The setup repair is unchanged. eco-10 is the layout recorded here.
 
 Sign-off
 --------
 
 Run signoff-eco-1 (``signoff run signoff/pimb_eco.toml --record`` on eco-9, 40 minutes) passed
-29 checks in ``func``, ``shift`` and ``capture`` at SS, TT and FF, among them equiv (the ECO
-netlist against the copy's), rtl (against the patched RTL), frozen, crossings, slack,
-electrical, DRC and LVS, and failed one goal::
+29 checks and failed one goal, nets_rerouted: 7300 (at most 6040). That miss then stood in
+``signoff/pending`` as the first attempt.
 
-    FAIL  goals        5 of 6 items passed, 0 s
-            fail nets_rerouted: 7300 (at most 6040)
-    SIGNOFF FAIL pimb-eco (not signed off): 29 passed; failed: goals
+Run signoff-eco-2 (the same command on eco-10, 40 minutes) passed the same 29 checks in
+``func``, ``shift`` and ``capture`` at SS, TT and FF, among them equiv (the ECO netlist against
+the copy's), rtl (against the patched RTL), frozen, crossings, slack, electrical, DRC and LVS,
+and every goal. It failed only because the pending row of the miss no longer matched a failure::
+
+    FAIL  goals        6 of 7 items passed, 0 s
+            fail pending/nets_rerouted: nothing fails under the pending row pimb-eco:goals:nets_rerouted: remove the row
+    SIGNOFF FAIL pimb-eco (not signed off): 29 passed; failed: goals; not applicable: antenna, levels, faults, record
+
+The row was then removed, and ``signoff/pending`` is empty. The release runs (record Release
+1.1) sign off the configuration as committed.
 
 ========================================  ===================  ===================
-figure (sign-off)                         1.0 (signoff-9)      1.1 (signoff-eco-1)
+figure (sign-off)                         1.0 (signoff-9)      1.1 (signoff-eco-2)
 ========================================  ===================  ===================
 setup at SS                               +35.8 ps             +35.8 ps
-hold, worst of every mode and corner      +13.9 ps             +13.9 ps
+hold, worst of every mode and corner      +13.9 ps             +11.9 ps
 latency, throughput                       21, 500.00           21, 500.00
-cells after routing                       60,853               63,225
-cell area                                 8,698.4 um2          8,918.1 um2
-power (workload, memories estimated)      84.8 mW              85.5 mW
+cells after routing                       60,853               62,036
+cell area                                 8,698.4 um2          8,831.3 um2
+power (workload, memories estimated)      84.8 mW              85.3 mW
 static IR drop                            2.25 % VDD           2.24 %
-cells added, removed, resized, moved      none                 3,337, 965, 0, 0
-nets rerouted                             none                 7,300
+cells added, removed, resized, moved      none                 2,148, 965, 0, 0
+nets rerouted                             none                 4,993
 ========================================  ===================  ===================
 
-The worst setup and hold paths lie in logic that the ECO did not touch, so both match 1.0. The
-goals on cells moved (0) and cells added (3,337 against 3,775) pass. The ceiling on nets
-rerouted, four times the patch's 1,510 synthesized cells, was set before the run and is missed
-by 1,260 nets: each of the repair's 1,827 buffers splits a net, and 1,197 of them pad hold on
-paths all over the die, against the 1.0 routed repair's 13 ps margin, as the 1.0 flow's own
-routed repair did with 1,065 buffers. The miss stands in ``signoff/pending``, after this one
-attempt.
+The worst setup path lies in logic that the ECO did not touch, so it matches 1.0. The worst hold
+path, +11.9 ps at FF, is a scan hop of 1.0 logic into ``u_swap.u_pending.q[387]``. In eco-9 the
+repair had padded that hop, and in the flow's timing of eco-10 it had at least +13.2 ps. The
+goals pass: cells moved 0, cells added 2,148 against 3,775, and nets rerouted 4,993 against
+6,040. Both ceilings were set before the first run, from the patch's 1,510 synthesized cells.
 
-``make own-checks-eco`` on eco-9 passed, each check with its bad-input test: the floorplan and
-pin checks on the final DEF (chains balanced at 473 to 476 and 528 flops), scan shift through all
-16 chains, the trace refusing a chain on both clocks, outputs known after reset on the copy's
-synthesized netlist and on the ECO netlist, SLVT 16.0 %, the reset stages, and the views
-against signoff-eco-1. The views check first refused to run, because the ECO's report names
+``make own-checks-eco`` passed on eco-9 and again on eco-10, each check with its bad-input test:
+the floorplan and pin checks on the final DEF (chains balanced at 473 to 476 and 528 flops),
+scan shift through all 16 chains, the trace refusing a chain on both clocks, outputs known after
+reset on the copy's synthesized netlist and on the ECO netlist, SLVT 16.0 % (eco-9) and 16.3 %
+(eco-10), the reset stages, and the views against signoff-eco-1 and signoff-eco-2. The views check first refused to run, because the ECO's report names
 two layouts, the start and the timed one; it now takes the timed one as the configuration
 names it.
 
 Not checked or open
 -------------------
 
-- The nets-rerouted goal above. Of the repair's 1,197 hold buffers, 795 drive scan inputs and
-  315 data inputs of start flops, and only 13 drive new flops: the repair pads 1.0 paths whose
-  hold, in the flow's view after the patch's incremental route, fell below the 13 ps margin that
-  the 1.0 routed repair used (worst +2.3 ps before the repair, on a new port path; +14.2 ps in
-  the 1.0 flow). A repair to 10 ps on the same patch, tried once and not kept, still added
-  1,188 hold buffers, so the margin is not the cause: over a thousand old paths lose hold in
-  the flow's view after the patch's incremental route. Why is not yet found.
+- Hold at sign-off is +11.9 ps on eco-10, against +13.9 ps on 1.0: the repair no longer keeps
+  more than the margin in hand on 1.0 paths that meet it. The target of +10 ps holds, with
+  1.9 ps to spare.
 - The core reset's clear of the active conjugate bits cannot be seen at the ports: after a core
   reset every slot is idle and every term zero until a swap loads a new TERM_CONJ with the rest.
   A bench mutant that drops that clear passes every run. The equivalence check of the ECO

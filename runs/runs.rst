@@ -244,12 +244,24 @@ memories.
      - 0 router violations
      - 63,220, 8,918 um2
      - Revision 1.1 by functional ECO
-   * - eco-9
-     - as eco-8 with slew repair after the setup repair
-     - +27.9 (flow)
+   * - eco-9, signoff-eco-1
+     - as eco-8 with slew repair after the setup repair; the sign-off with ``--record`` passed 29
+       checks and missed the goal on nets rerouted (7,300 against 6,040)
+     - +35.8 (sign-off; ECO paths +27.9 in the flow)
      - 0
-     - +14.1 (flow)
+     - +13.9 (sign-off, every mode)
      - 227 tracks in the patch's incremental route
-     - 0 router violations
+     - 0 router violations, drc pass
      - 63,225, 8,918 um2
+     - Revision 1.1 by functional ECO
+   * - eco-10, signoff-eco-2
+     - patch stage of eco-9 kept; hold repaired only at the 7 ends under the margin (8 buffers
+       in place of 1,197); the sign-off with ``--record`` passed 29 checks and every goal (4,993
+       nets rerouted), and failed only on the pending row that the miss had left
+     - +35.8 (sign-off; ECO paths +27.9 in the flow)
+     - 0
+     - +11.9 (sign-off, every mode)
+     - 227 tracks in the patch's incremental route
+     - 0 router violations, drc pass
+     - 62,036, 8,831 um2
      - Revision 1.1 by functional ECO

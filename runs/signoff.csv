@@ -20,16 +20,16 @@ pimb-eco,bench_latency_cycles,21
 pimb-eco,bench_samples_per_kcycle,500
 pimb-eco,bench_traffic_end_ns,68121
 pimb-eco,bench_traffic_start_ns,63051
-pimb-eco,cell_area_um2,8918.06
+pimb-eco,cell_area_um2,8831.32
 pimb-eco,core_area_um2,27436.6
 pimb-eco,die_area_um2,28926.1
 pimb-eco,excepted_endpoints,3110
 pimb-eco,exceptions,19
-pimb-eco,hold_slack_ns,0.013892
+pimb-eco,hold_slack_ns,0.011866
 pimb-eco,max_delays_ns,2
 pimb-eco,period_ns,1
-pimb-eco,power_mw,85.5137
-pimb-eco,setup_slack_ns,0.035797
+pimb-eco,power_mw,85.3459
+pimb-eco,setup_slack_ns,0.035792
 pimb-eco,synth_cells,49111
 pimb-eco,timed_endpoints,48687
-pimb-eco,wire_length_um,426395
+pimb-eco,wire_length_um,424644
