@@ -127,13 +127,14 @@ eco-10 in the next.
   the ceiling of 6,040. Its patch stage gave the same DEF at six and at eight threads.
 - The miss came from the hold repair of eco-9, which added 1,197 buffers. Only seven ends were
   under the 13 ps margin after the patch. In a trial session on the same database, the hold
-  repair fixed those in its first pass (8 buffers). From its second pass on it reported a worst
-  hold of +14.15 ps, and still went on to add 1,189 buffers on 1.0 paths that met the margin
-  (795 of them on scan inputs). The router's hold repair pads ends that meet the margin with
-  little to spare, which no limit of the block asks for. An earlier trial at a 10 ps margin
-  added 1,188 buffers, which fits the same cause. A count of the two final DEFs gave 3,337 new nets,
-  965 gone, 374 with changed pins and 2,624 rewired with the same pins. Of those 2,624, 1,443
-  had been rewired by the repair's route alone, around its buffers.
+  repair had 8 buffers after its first pass. Its table reported a worst hold above the margin
+  from the second pass on (+13.6 ps, then +14.1 ps). Passes 2 to 8 still added 1,189 buffers on
+  1.0 paths that met the margin, 795 of them on scan inputs (excerpt in ``tools/logs``). The
+  router's hold repair pads ends that meet the margin with little to spare, which no limit of
+  the block asks for. An earlier trial at a 10 ps margin added 1,188 buffers, which fits the
+  same cause. A count of the two final DEFs gave 3,337 new nets, 965 gone, 374 with changed pins
+  and 2,624 rewired with the same pins. Of those 2,624, 1,443 had been rewired by the repair's
+  route alone, around its buffers.
 - eco-10 keeps the patch stage of eco-9. Its repair pads only the ends under the margin, through
   a hook of the tools (``tools/README.rst``). It added 8 hold buffers. The layout rewires 4,993
   nets of 1.0: 2,148 new, 965 gone, 352 with changed pins and 1,528 rewired with the same pins.

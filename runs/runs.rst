@@ -265,3 +265,13 @@ memories.
      - 0 router violations, drc pass
      - 62,036, 8,831 um2
      - Revision 1.1 by functional ECO
+   * - route-5, eco-10, signoff-11, signoff-eco-3, release-2, release-eco-1
+     - release 1.1: ``make signoff`` and ``--release`` on both configurations from a clean clone
+       of commit 2d7cc29 beside the project
+     - +35.8 (sign-off, both)
+     - 0
+     - +13.9 (1.0) and +11.9 (1.1) (sign-off, every mode)
+     - as route-5 and eco-10
+     - 0 router markers, drc pass (both)
+     - 60,853 and 62,036
+     - Release 1.1
