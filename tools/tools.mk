@@ -10,6 +10,8 @@ STA := openroad -exit -no_splash -threads $(THREADS)
 # HOOKS
 # The ECO's repair stage sources this file for its hold repair (see hooks/eco_hold_repair.tcl).
 export ECO_HOLD_REPAIR_TCL := tools/hooks/eco_hold_repair.tcl
+# A layout with hold_repair missed sources this one in each hold repair (see hooks/hold_repair.tcl).
+export HOLD_REPAIR_TCL := tools/hooks/hold_repair.tcl
 
 # LIBRARIES
 # LVT comes first because the first library sets the units; the memories come last
