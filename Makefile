@@ -14,7 +14,10 @@ export SDC_FILE  := constraints/func.sdc
 export CAPTURE_SDC_FILE := constraints/capture.sdc
 export THREADS
 
-COMMON := flow/settings.tcl flow/setup.tcl
+# A layout other than release 1.0 reads its own settings over flow/settings.tcl.
+LAYOUT_SETTINGS ?=
+export LAYOUT_SETTINGS
+COMMON := flow/settings.tcl $(LAYOUT_SETTINGS) flow/setup.tcl
 
 # Each stage reads the database of the one before, writes its own with a DEF beside it,
 # and keeps its log and reports under $(REPORTS)/STAGE.
@@ -34,7 +37,7 @@ endef
 
 .DELETE_ON_ERROR:
 
-.PHONY: synth floorplan pdn scan_swap place cts route final gds views check-floorplan check-floorplan-test picture picture-routed
+.PHONY: synth floorplan pdn scan_swap place cts global_route route final gds views check-floorplan check-floorplan-test picture picture-routed
 
 synth: $(SYNTH_NETLIST)
 
@@ -60,13 +63,14 @@ $(BUILD)/7_detail_place.odb: flow/7_detail_place.tcl $(COMMON) $(BUILD)/6_scan_s
 	$(call run_stage,7_detail_place)
 
 # The stages after placement time both corners, SS and FF.
-CORNER_COMMON := flow/settings.tcl flow/corners.tcl flow/reports.tcl $(CAPTURE_SDC_FILE)
+CORNER_COMMON := flow/settings.tcl $(LAYOUT_SETTINGS) flow/corners.tcl flow/reports.tcl $(CAPTURE_SDC_FILE)
 FINAL := $(BUILD)/final
 
 cts: $(BUILD)/8_cts.odb
 $(BUILD)/8_cts.odb: flow/8_cts.tcl $(CORNER_COMMON) $(BUILD)/7_detail_place.odb
 	$(call run_stage,8_cts)
 
+global_route: $(BUILD)/9_global_route.odb
 route: $(BUILD)/12_route_repair.odb
 $(BUILD)/9_global_route.odb: flow/9_global_route.tcl $(CORNER_COMMON) $(BUILD)/8_cts.odb
 	$(call run_stage,9_global_route)
@@ -185,6 +189,30 @@ picture-doc: $(BUILD)/13_final.odb flow/picture.tcl
 		$(STA) flow/picture.tcl > $(REPORTS)/13_final/picture_doc.log 2>&1 \
 		|| { tail -n 20 $(REPORTS)/13_final/picture_doc.log; exit 1; }
 
+# MEASURES
+# Setup slack and length of the crossbar transfers at placement and global route, to compare
+# floorplans; hold buffers by class on the final layout; and utilization, skew and insertion
+# delay of the compact layout beside release 1.0's.
+.PHONY: crossbar-length hold-cells layout-measures
+crossbar-length: $(BUILD)/7_detail_place.odb $(BUILD)/9_global_route.odb
+	for stage in 7_detail_place 9_global_route; do \
+		STAGE=$$stage CROSSBAR_OUT=$(REPORTS)/$$stage/crossbar.rpt $(PNR) scripts/crossbar_length.tcl \
+			> $(REPORTS)/$$stage/crossbar.log 2>&1 || { tail -n 20 $(REPORTS)/$$stage/crossbar.log; exit 1; }; \
+		cat $(REPORTS)/$$stage/crossbar.rpt; \
+	done
+
+HOLD_CELLS_STAGE ?= final/pimb
+hold-cells: $(BUILD)/$(HOLD_CELLS_STAGE).def
+	mkdir -p $(REPORTS)/hold_cells
+	CHECK_DEF=$< HOLD_CELLS_OUT=$(REPORTS)/hold_cells/$(subst /,_,$(HOLD_CELLS_STAGE)).rpt \
+		$(STA) scripts/hold_cells.tcl > $(REPORTS)/hold_cells/hold_cells.log 2>&1 \
+		|| { tail -n 20 $(REPORTS)/hold_cells/hold_cells.log; exit 1; }
+	cat $(REPORTS)/hold_cells/$(subst /,_,$(HOLD_CELLS_STAGE)).rpt
+
+layout-measures:
+	python3 scripts/layout_measures.py route-5=build/pimb compact=build/compact \
+		--lef $(filter-out %tech_1x_201209.lef,$(LEF_FILES))
+
 # SIGNOFF
 # The whole sign-off on the final layout, then the project's own checks, each with its
 # bad-input test. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
@@ -220,3 +248,16 @@ early: $(BUILD)/7_detail_place.odb
 # REVISION 1.1
 include eco/eco.mk
 include scripts/eco_checks.mk
+
+# COMPACT DERIVATIVE
+# The revision 1.1 copy in the compact outline is built by the same stages in a folder of its
+# own, with flow/compact.tcl read over the release 1.0 settings: make compact-TARGET runs
+# TARGET there. The first floorplan, tables two by two at the west edge, is the layout
+# compact_block (make compact_block-TARGET).
+ifeq ($(PIMB_BUILD),build/pimb)
+compact-%: eco-sources
+	$(MAKE) $* PIMB_BUILD=build/compact LAYOUT_SETTINGS=flow/compact.tcl RTL_FILES="$(ECO_RTL)"
+
+compact_block-%: eco-sources
+	$(MAKE) $* PIMB_BUILD=build/compact_block LAYOUT_SETTINGS=flow/compact_block.tcl RTL_FILES="$(ECO_RTL)"
+endif

@@ -4,10 +4,6 @@ set reports [stage_reports 12_route_repair]
 set ::clock_tree_built 1
 load_stage 11_detail_route
 
-# SETTINGS
-set setup_margin 0              ;# ps
-set hold_margin  13             ;# ps
-
 foreach {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
@@ -22,17 +18,17 @@ report_stage 12_route_repair_before [stage_reports 12_route_repair/before]
 # REPAIR
 # Only a miss at the routed stage opens the layout again: the repair pads ends that meet
 # narrowly too, and a new route moves wires that were sound.
-set setup_missed [expr {[worst_slack -max -corner slow] < $setup_margin}]
-set hold_missed  [expr {[worst_slack -min] < $hold_margin}]
+set setup_missed [expr {[worst_slack -max -corner slow] < $route_setup_margin}]
+set hold_missed  [expr {[worst_slack -min] < $route_hold_margin}]
 puts "routed stage: setup [expr {$setup_missed ? "missed" : "met"}], hold [expr {$hold_missed ? "missed" : "met"}]"
 if {$setup_missed || $hold_missed} {
   remove_fillers
   global_route -start_incremental
   if {$setup_missed} {
-    repair_timing -setup -setup_margin $setup_margin
+    repair_timing -setup -setup_margin $route_setup_margin
   }
   if {$hold_missed} {
-    repair_timing -hold -hold_margin $hold_margin
+    repair_hold $route_hold_margin
   }
   detailed_placement
   global_route -end_incremental

@@ -1,21 +1,6 @@
 source [file join [file dirname [info script]] setup.tcl]
 set reports [stage_reports 2_floorplan]
 
-# SETTINGS
-set die_margin         2.16     ;# eight rows around the core for the pin stubs
-set row_height         0.27
-set site_width         0.054
-set macro_pin_pitch    0.048    ;# M4 pitch, on which the memory pins sit
-set macro_halo         2.0
-set table_channel      10.0
-set delay_channel      10.0
-set stack_gap          0.48     ;# ten M4 pitches between stacked memories
-set tap_distance       25.0     ;# the well rule allows 30 um
-set least_row_piece    14.0
-set carrier_pin_pitch  0.432    ;# nine M5 tracks
-set term_pin_pitch     0.720    ;# fifteen M5 tracks
-set north_pin_pitch    0.768
-
 # DESIGN
 read_verilog $::env(NETLIST)
 link_design pimb
@@ -41,10 +26,7 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-# The outline is frozen at RTL freeze: 46% utilization at 1.6:1 on the four-multiplier netlist
-# gave 485 rows of 3,880 sites. The figures below only report against it.
-set core_width  209.52
-set core_height 130.95
+# The outline is a setting of the layout; the figures below only report against it.
 set core_llx    $die_margin
 set core_lly    $die_margin
 set core_urx    [expr {$die_margin + $core_width}]
@@ -85,11 +67,22 @@ proc memory_size {master_name} {
 
 # Tables: a two-by-two block at the west edge, NCO k in column k mod 2. NCOs 2 and 3
 # take the lower row: their mixers lie farthest east, and the phasor path into the
-# mixer is the tightest one that leaves an NCO.
+# mixer is the tightest one that leaves an NCO. In a row along the north edge NCO k
+# stands in column k.
 lassign [memory_size $table_macro] table_width table_height
-set table_top     [down_to [expr {$core_ury - $table_height}] $macro_pin_pitch]
-set table_columns [list $core_llx [expr {$core_llx + [up_to [expr {$table_width + $table_channel}] $site_width]}]]
-set table_rows    [list [expr {$table_top - $table_height - $stack_gap}] $table_top]
+set table_top  [down_to [expr {$core_ury - $table_height}] $macro_pin_pitch]
+set table_step [up_to [expr {$table_width + $table_channel}] $site_width]
+if {$table_arrangement eq "block"} {
+  set table_columns [list $core_llx [expr {$core_llx + $table_step}]]
+  set table_rows    [list [expr {$table_top - $table_height - $stack_gap}] $table_top]
+} elseif {$table_arrangement eq "row"} {
+  set table_columns {}
+  for {set column 0} {$column < 4} {incr column} {
+    lappend table_columns [expr {$core_llx + $column * $table_step}]
+  }
+} else {
+  error "unknown table arrangement $table_arrangement"
+}
 
 # Delay line: column c of the 192-bit word stands in column c from the west, bank 0 in
 # the north row, in a block flush with the north-east corner.
@@ -104,8 +97,13 @@ foreach inst $memories {
   set name [string map {\\ {}} [$inst getName]]
   set master_name [[$inst getMaster] getName]
   if {$master_name eq $table_macro && [regexp {g_nco\[([0-9]+)\]} $name -> nco]} {
-    set x [lindex $table_columns [expr {$nco % 2}]]
-    set y [lindex $table_rows [expr {1 - $nco / 2}]]
+    if {$table_arrangement eq "block"} {
+      set x [lindex $table_columns [expr {$nco % 2}]]
+      set y [lindex $table_rows [expr {1 - $nco / 2}]]
+    } else {
+      set x [lindex $table_columns $nco]
+      set y $table_top
+    }
     place_macro -macro_name $name -location [list $x $y] -orientation MY -exact
   } elseif {$master_name eq $delay_macro && [regexp {g_bank\[([0-9]+)\][./]g_column\[([0-9]+)\]} $name -> bank column]} {
     set x [lindex $delay_columns $column]
@@ -197,7 +195,7 @@ place_edge $carriers 0 $core_llx $carrier_end $carrier_pin_pitch
 place_edge $terms 0 $carrier_end $core_urx $term_pin_pitch
 
 # The north pins stand between the table block and the delay-line block.
-set north_left  [expr {[lindex $table_columns 1] + $table_width + $macro_halo}]
+set north_left  [expr {[lindex $table_columns end] + $table_width + $macro_halo}]
 set north_right [expr {[lindex $delay_columns 0] - $macro_halo}]
 place_edge $north $die_ury $north_left $north_right $north_pin_pitch
 

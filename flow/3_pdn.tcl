@@ -2,24 +2,6 @@ source [file join [file dirname [info script]] setup.tcl]
 set reports [stage_reports 3_pdn]
 load_stage 2_floorplan
 
-# SETTINGS
-# The rails follow the rows on M1 and M2. M5 and M6 straps pair VDD and VSS at 10.8 um;
-# the M7 pairs at 21.6 um are the block's supply pins. Over the memories M5 straps stand
-# every 2.88 um to pick up their M4 supply bars.
-set rail_width       0.018
-set m5_strap_width   0.120
-set m5_strap_spacing 0.072
-set m5_strap_pitch   10.8
-set m6_strap_width   0.288
-set m6_strap_spacing 0.096
-set m6_strap_pitch   10.8
-set m7_strap_width   0.544
-set m7_strap_spacing 0.384
-set m7_strap_pitch   21.6
-set memory_m5_pitch  2.88
-set memory_halo      2.0
-set v6_cut_pitch     {0.080 0.080}
-
 # SUPPLIES
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS

@@ -2,10 +2,6 @@ source [file join [file dirname [info script]] setup.tcl]
 set reports [stage_reports 4_scan_swap]
 load_stage 3_pdn
 
-# SETTINGS
-# The reset synchronizers stay off the chains; test_mode bypasses them.
-set reset_synchronizers {u_apb_reset?* u_core_reset?u_sync?*}
-
 set block [ord::get_db_block]
 set db    [ord::get_db]
 

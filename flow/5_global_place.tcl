@@ -2,9 +2,6 @@ source [file join [file dirname [info script]] setup.tcl]
 set reports [stage_reports 5_global_place]
 load_stage 4_scan_swap
 
-# SETTINGS
-set place_density 0.60
-
 # ROUTING CAPACITY
 foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
@@ -12,7 +9,11 @@ foreach {layer adjustment} $layer_adjustments {
 
 # The multiplier array carries about 1,000 pins in 25 um2. With timing alone the global route
 # left edges over capacity there, so the placer also swells cells where routes crowd.
-global_placement -timing_driven -routability_driven -density $place_density
+set padding {}
+if {$global_padding > 0} {
+  set padding [list -pad_left $global_padding -pad_right $global_padding]
+}
+global_placement -timing_driven -routability_driven -density $place_density {*}$padding
 global_connect
 
 # CONSTRAINT CHECKS

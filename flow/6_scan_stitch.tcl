@@ -2,11 +2,6 @@ source [file join [file dirname [info script]] setup.tcl]
 set reports [stage_reports 6_scan_stitch]
 load_stage 5_global_place
 
-# SETTINGS
-# The constraints give chains 0 to 14 to core_clk and chain 15 to apb_clk.
-set chains_by_clock {core_clk {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14} apb_clk {15}}
-set synchronizer_first_stages {*_sync?meta*}
-
 set block [ord::get_db_block]
 
 proc driver_of {net} {

@@ -5,24 +5,6 @@ load_stage 7_detail_place
 
 set block [ord::get_db_block]
 
-# SETTINGS
-# LVT buffers only: inverters would make the hand-over of the memory clocks below
-# depend on the polarity of the branch.
-set clock_buffers  {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-set clock_root     BUFx12f_ASAP7_75t_L
-set leaf_registers 24           ;# registers on one leaf buffer
-set leaf_diameter  20           ;# um
-set clock_slew     60           ;# ps at the register clock pins
-set skew_limit     40           ;# ps from the earliest to the latest register of a clock
-set port_buffer    BUFx4_ASAP7_75t_L
-set memory_buffer  BUFx12f_ASAP7_75t_L
-set memory_join_height 3        ;# height above the registers of the tree buffer that drives a memory's buffer
-set scan_buffers   {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-set scan_fanouts   {32 16 16}   ;# loads per buffer, from the scan flops up
-set setup_margin   10           ;# ps
-set hold_margin    12           ;# ps
-set memory_hold_margin 35       ;# ps at the memory input pins
-
 estimate_parasitics -placement
 
 # PORT BUFFERS
@@ -108,31 +90,147 @@ foreach entry $memory_buffers {
   array unset height
   buffer_heights $root_net height
   lassign [center [$buffer getBBox]] buffer_x buffer_y
+  # A shallow tree may have fewer buffers at the set height than there are memories; the
+  # rest then join one level lower, and the report gives the height of each.
   set nearest ""
-  foreach inst [array names height] {
-    if {$height($inst) != $memory_join_height || [lsearch -exact $joined $inst] >= 0} {
-      continue
-    }
-    lassign [center [$inst getBBox]] x y
-    set far [expr {abs($x - $buffer_x) + abs($y - $buffer_y)}]
-    if {$nearest eq "" || $far < $nearest_far} {
-      set nearest $inst
-      set nearest_far $far
+  for {set join_height $memory_join_height} {$nearest eq "" && $join_height >= 2} {incr join_height -1} {
+    foreach inst [array names height] {
+      if {$height($inst) != $join_height || [lsearch -exact $joined $inst] >= 0} {
+        continue
+      }
+      lassign [center [$inst getBBox]] x y
+      set far [expr {abs($x - $buffer_x) + abs($y - $buffer_y)}]
+      if {$nearest eq "" || $far < $nearest_far} {
+        set nearest $inst
+        set nearest_far $far
+        set nearest_height $join_height
+      }
     }
   }
   if {$nearest eq ""} {
-    error "no free tree buffer of height $memory_join_height below [$root_net getName]"
+    error "no free tree buffer of height $memory_join_height or 2 below [$root_net getName]"
   }
   lappend joined $nearest
   set input [$buffer findITerm A]
   $input disconnect
   $input connect [[$nearest findITerm Y] getNet]
   lassign [center [[sta::sta_to_db_pin $pin] getBBox]] pin_x pin_y
-  puts $memory_report [format "%-56s buffer %-18s %5.1f um from the pin, on %-28s %5.1f um away" \
+  puts $memory_report [format "%-56s buffer %-18s %5.1f um from the pin, on %-28s %5.1f um away%s" \
     [get_full_name $pin] [$buffer getName] [expr {double(abs($pin_x - $buffer_x) + abs($pin_y - $buffer_y)) / $dbu}] \
-    [[[$nearest findITerm Y] getNet] getName] [expr {double($nearest_far) / $dbu}]]
+    [[[$nearest findITerm Y] getNet] getName] [expr {double($nearest_far) / $dbu}] \
+    [expr {$nearest_height == $memory_join_height ? "" : ", height $nearest_height"}]]
 }
 close $memory_report
+
+# SCAN HOPS WITHIN A LEAF
+# A hop between flops of two leaves sees their skew, and on route-5 such hops took 1.15 hold
+# buffers each against 0.34 within a leaf. With scan_order leaf each chain keeps its flops and
+# its two ends, and the flops between are grouped by leaf, the groups in the order in which
+# the chain first reached them. Each shift input is joined straight to the output of the flop
+# before it, as the stitch did, so the inversion parity stays that of the chain's length.
+proc scan_predecessor {flop} {
+  set net [[$flop findITerm SI] getNet]
+  for {set depth 0} {$depth < 16} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return $bterm
+      }
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    if {[string match SDFH* [[$driver getMaster] getName]]} {
+      return $driver
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return ""
+}
+
+proc unread_buffers {net} {
+  if {[llength [$net getBTerms]] > 0} {
+    return
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      return
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set cell [$iterm getInst]
+      if {![string match BUF* [[$cell getMaster] getName]] && ![string match INV* [[$cell getMaster] getName]]} {
+        return
+      }
+      set input [[$cell findITerm A] getNet]
+      odb::dbInst_destroy $cell
+      odb::dbNet_destroy $net
+      unread_buffers $input
+      return
+    }
+  }
+}
+
+if {$scan_order eq "leaf"} {
+  set successor [dict create]
+  set heads {}
+  foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set before [scan_predecessor $inst]
+    if {$before eq ""} {
+      error "no scan predecessor found for [$inst getName]"
+    }
+    if {[string match *BTerm* $before]} {
+      lappend heads $inst
+    } else {
+      dict set successor $before $inst
+    }
+  }
+  set scan_report [open $reports/scan_leaves.rpt w]
+  set hops_across 0
+  set hops_across_after 0
+  foreach head $heads {
+    set chain [list $head]
+    while {[dict exists $successor [lindex $chain end]]} {
+      lappend chain [dict get $successor [lindex $chain end]]
+    }
+    set groups [dict create]
+    foreach flop [lrange $chain 1 end-1] {
+      dict lappend groups [[[$flop findITerm CLK] getNet] getName] $flop
+    }
+    set order [list $head]
+    dict for {leaf flops} $groups {
+      lappend order {*}$flops
+    }
+    lappend order [lindex $chain end]
+    foreach earlier [lrange $chain 0 end-1] later [lrange $chain 1 end] {
+      incr hops_across [expr {[[$earlier findITerm CLK] getNet] ne [[$later findITerm CLK] getNet]}]
+    }
+    foreach earlier [lrange $order 0 end-1] later [lrange $order 1 end] {
+      incr hops_across_after [expr {[[$earlier findITerm CLK] getNet] ne [[$later findITerm CLK] getNet]}]
+      set shift_input [$later findITerm SI]
+      set old_net [$shift_input getNet]
+      set new_net [[$earlier findITerm QN] getNet]
+      if {$old_net ne $new_net} {
+        $shift_input disconnect
+        $shift_input connect $new_net
+        unread_buffers $old_net
+      }
+    }
+    puts $scan_report "[$head getName]: [llength $chain] flops, [dict size $groups] leaves"
+  }
+  puts $scan_report "hops between leaves: $hops_across before, $hops_across_after after"
+  close $scan_report
+  puts "scan hops between leaves: $hops_across before, $hops_across_after after"
+}
 
 # SCAN ENABLE TREE
 # scan_en reaches every scan flop and clock gate. The buffers and inverter pairs that repair
@@ -258,15 +356,15 @@ check_skew $skew_limit
 # The memories' input pins lost up to 9 ps of hold at FF between placement and the global
 # route, and their hold buffers belong here rather than in the route repair. For this repair
 # their clock pins take extra hold uncertainty, so they get the larger margin.
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -setup_margin $cts_setup_margin
 set memory_clock_pins {}
 foreach pin [all_registers -clock_pins] {
   if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
     lappend memory_clock_pins $pin
   }
 }
-set_clock_uncertainty -hold [expr {10 + $memory_hold_margin - $hold_margin}] $memory_clock_pins
-repair_timing -hold -hold_margin $hold_margin
+set_clock_uncertainty -hold [expr {10 + $memory_hold_margin - $cts_hold_margin}] $memory_clock_pins
+repair_hold $cts_hold_margin
 unset_clock_uncertainty -hold $memory_clock_pins
 detailed_placement
 global_connect

@@ -5,10 +5,6 @@ set reports [stage_reports 9_global_route]
 set ::clock_tree_built 1
 load_stage 8_cts
 
-# SETTINGS
-set setup_margin 5              ;# ps
-set hold_margin  15             ;# ps
-
 foreach {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
@@ -31,8 +27,8 @@ detailed_placement
 global_route -end_incremental
 
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -setup -setup_margin $global_route_setup_margin
+repair_hold $global_route_hold_margin
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental

@@ -89,7 +89,29 @@ proc load_stage {stage} {
   source $::platform_dir/setRC.tcl
   set_wire_rc -clock -layer M5
   set_dont_use $::dont_use_cells
+  foreach {pattern left right} $::place_padding {
+    set_placement_padding -masters [get_lib_cells $pattern] -left $left -right $right
+  }
   set_routing_layers -signal $::signal_layers -clock $::clock_layers
+}
+
+# HOLD REPAIR
+# The hook of the tools folder repairs only the ends under the margin. The layout's hold cells
+# serve this repair alone.
+proc repair_hold {hold_margin} {
+  if {[llength $::hold_cells] > 0} {
+    unset_dont_use $::hold_cells
+  }
+  if {$::hold_repair eq "missed"} {
+    source $::env(HOLD_REPAIR_TCL)
+  } elseif {$::hold_repair eq "all"} {
+    repair_timing -hold -hold_margin $hold_margin
+  } else {
+    error "unknown hold repair mode $::hold_repair"
+  }
+  if {[llength $::hold_cells] > 0} {
+    set_dont_use $::hold_cells
+  }
 }
 
 proc write_stage {stage} {

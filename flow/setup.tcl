@@ -25,6 +25,9 @@ proc load_stage {stage} {
   read_sdc $::sdc_file
   source $::platform_dir/setRC.tcl
   set_dont_use $::dont_use_cells
+  foreach {pattern left right} $::place_padding {
+    set_placement_padding -masters [get_lib_cells $pattern] -left $left -right $right
+  }
   set_routing_layers -signal $::signal_layers -clock $::clock_layers
 }
 

@@ -1,5 +1,7 @@
 # TARGETS
-set target_utilization 46.0
+# Utilization at the floorplan, the channel width and the table arrangement are those of the
+# layout's settings. The carrier pins face the abutting carrier mixer and keep release 1.0's
+# places in every layout.
 set utilization_tolerance 0.5            ;# points, at the floorplan
 set target_aspect 1.6
 set aspect_tolerance 0.005
@@ -9,6 +11,8 @@ set least_halo 1.0                       ;# um on every side of a memory
 set least_channel 9.5                    ;# um between memory columns
 set table_macro fakeram7_256x32
 set delay_macro fakeram_256x64
+set carrier_first_x 2.364                ;# um, centre of car0_i[0]
+set carrier_pitch   0.432
 
 set failures 0
 proc pass {text} {
@@ -30,7 +34,14 @@ proc check {condition text} {
 set settings_file [file join [file dirname [info script]] .. flow settings.tcl]
 set settings [interp create]
 $settings eval [list set ::env(FLOW_HOME) $::env(FLOW_HOME)]
+if {[info exists ::env(LAYOUT_SETTINGS)]} {
+  $settings eval [list set ::env(LAYOUT_SETTINGS) $::env(LAYOUT_SETTINGS)]
+}
 $settings eval [list source $settings_file]
+set target_utilization [$settings eval set check_utilization]
+set least_channel      [$settings eval set check_channel]
+set table_arrangement  [$settings eval set table_arrangement]
+puts "targets: utilization $target_utilization %, channels of $least_channel um, tables in a $table_arrangement"
 
 read_lef [$settings eval set tech_lef]
 foreach lef [concat [$settings eval set cell_lefs] [$settings eval set macro_lefs]] {
@@ -169,11 +180,20 @@ foreach inst $delays {
 }
 
 lassign [columns_and_rows $tables] table_xs table_ys
-check {[llength $table_xs] == 2 && [llength $table_ys] == 2} "tables stand two by two"
+if {$table_arrangement eq "row"} {
+  set table_height [[[lindex $tables 0] getMaster] getHeight]
+  check {[llength $table_xs] == 4 && [llength $table_ys] == 1} "tables stand in one row"
+  check {abs([lindex $table_ys 0] + $table_height - [$core yMax]) <= $edge_tolerance} "tables stand at the north edge of the core"
+} else {
+  check {[llength $table_xs] == 2 && [llength $table_ys] == 2} "tables stand two by two"
+}
 set table_west [lindex $table_xs 0]
 check {abs($table_west - [$core xMin]) <= $edge_tolerance} "tables stand at the west edge of the core"
-set gap [um [expr {[lindex $table_xs end] - $table_west - [[[lindex $tables 0] getMaster] getWidth]}]]
-check {$gap >= $least_channel} [format "channel of %.2f um between the table columns" $gap]
+set table_width [[[lindex $tables 0] getMaster] getWidth]
+foreach left [lrange $table_xs 0 end-1] right [lrange $table_xs 1 end] {
+  set gap [um [expr {$right - $left - $table_width}]]
+  check {$gap >= $least_channel} [format "channel of %.2f um between table columns" $gap]
+}
 
 lassign [columns_and_rows $delays] delay_xs delay_ys
 check {[llength $delay_xs] == 3 && [llength $delay_ys] == 2} "delay-line memories stand three wide and two high"
@@ -271,6 +291,22 @@ set south_order {}
 foreach pin [lsort -integer -index 0 $south] {
   lappend south_order [lindex $pin 1]
 }
+set moved {}
+set carrier_index 0
+foreach pin [lsort -integer -index 0 $south] {
+  lassign $pin x name
+  if {![string match car* $name]} {
+    continue
+  }
+  set expected [expr {$carrier_first_x + $carrier_index * $carrier_pitch}]
+  if {abs([um $x] - $expected) > 0.001} {
+    lappend moved [format "%s at %.3f um, not %.3f" $name [um $x] $expected]
+  }
+  incr carrier_index
+}
+check {$carrier_index == 132 && [llength $moved] == 0} \
+  [format "132 carrier pins at release 1.0's places, x = %.3f to %.3f um, found %d %s" $carrier_first_x \
+    [expr {$carrier_first_x + 131 * $carrier_pitch}] $carrier_index [lrange $moved 0 2]]
 check {[llength $expected_south] == 325} "325 wide-bus ports, found [llength $expected_south]"
 check {[llength $misplaced] == 0} "every other port on the north edge [lrange $misplaced 0 4]"
 if {$south_order eq $expected_south} {

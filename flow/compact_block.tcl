@@ -1,0 +1,5 @@
+source [file join [file dirname [info script]] compact.tcl]
+
+# MEMORY PLACES
+# The first floorplan: the tables two by two at the west edge, as in release 1.0.
+set table_arrangement block
