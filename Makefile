@@ -153,7 +153,8 @@ check-floorplan: $(BUILD)/2_floorplan.odb $(BUILD)/7_detail_place.odb
 	CHECK_DEF=$(BUILD)/2_floorplan.def $(STA) scripts/check_floorplan.tcl
 	CHECK_DEF=$(BUILD)/7_detail_place.def $(STA) scripts/check_floorplan.tcl
 
-# The check must fail on a floorplan whose south pins are out of order.
+# The check must fail on a floorplan whose south pins are out of order, and on one with a
+# carrier pin off its place.
 check-floorplan-test: $(BUILD)/2_floorplan.odb
 	mkdir -p $(BUILD)/check
 	CHECK_DEF=$(BUILD)/2_floorplan.def CHECK_SWAP_PINS='car0_i[3] car0_i[4]' \
@@ -164,6 +165,15 @@ check-floorplan-test: $(BUILD)/2_floorplan.odb
 		echo 'the check refused the swapped pins'; \
 	else \
 		echo 'the check passed a floorplan with swapped pins'; exit 1; \
+	fi
+	CHECK_DEF=$(BUILD)/2_floorplan.def CHECK_MOVE_PIN='car2_q[5]' \
+	CHECK_WRITE_DEF=$(BUILD)/check/moved_pin.def \
+		$(STA) scripts/check_floorplan.tcl > $(BUILD)/check/moved_pin.log 2>&1; \
+	status=$$?; grep FAIL $(BUILD)/check/moved_pin.log; \
+	if [ $$status -ne 0 ] && grep -q 'FAIL  132 carrier pins at release' $(BUILD)/check/moved_pin.log; then \
+		echo 'the check refused the moved carrier pin'; \
+	else \
+		echo 'the check passed a floorplan with a moved carrier pin'; exit 1; \
 	fi
 
 # PICTURE
@@ -180,6 +190,17 @@ $(REPORTS)/13_final/pimb_routed.png: $(BUILD)/13_final.odb flow/picture.tcl
 		$(STA) flow/picture.tcl > $(REPORTS)/13_final/picture.log 2>&1 \
 		|| { tail -n 20 $(REPORTS)/13_final/picture.log; exit 1; }
 	@echo $@
+
+# CONGESTION MAP
+# The global route's usage of each gcell, drawn from the global-route stage's placement.
+.PHONY: congestion-map
+CONGESTION_WIDTH ?= 900
+congestion-map: $(BUILD)/9_global_route.odb scripts/congestion_map.tcl
+	QT_QPA_PLATFORM=offscreen CONGESTION_DEF=$(BUILD)/9_global_route.def CONGESTION_WIDTH=$(CONGESTION_WIDTH) \
+	CONGESTION_PNG=$(REPORTS)/9_global_route/congestion.png \
+		$(STA) scripts/congestion_map.tcl > $(REPORTS)/9_global_route/congestion_map.log 2>&1 \
+		|| { tail -n 20 $(REPORTS)/9_global_route/congestion_map.log; exit 1; }
+	@echo $(REPORTS)/9_global_route/congestion.png
 
 # README PICTURE
 # The small routed picture in doc/ is made from the final DEF by this target.
@@ -225,6 +246,7 @@ signoff: final gds views
 	signoff run signoff/pimb.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 	$(MAKE) own-checks
 	$(MAKE) signoff-eco
+	$(MAKE) signoff-compact
 
 own-checks:
 	$(MAKE) $(OWN_CHECKS)
@@ -242,22 +264,13 @@ tools-check:
 test:
 	signoff run signoff/pimb.toml --only $(SIGNOFF_ONLY)
 
+SIGNOFF_CONFIG ?= signoff/pimb.toml
 early: $(BUILD)/7_detail_place.odb
-	signoff run signoff/pimb.toml --early $(BUILD)/7_detail_place.def
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/7_detail_place.def
 
 # REVISION 1.1
 include eco/eco.mk
 include scripts/eco_checks.mk
 
 # COMPACT DERIVATIVE
-# The revision 1.1 copy in the compact outline is built by the same stages in a folder of its
-# own, with flow/compact.tcl read over the release 1.0 settings: make compact-TARGET runs
-# TARGET there. The first floorplan, tables two by two at the west edge, is the layout
-# compact_block (make compact_block-TARGET).
-ifeq ($(PIMB_BUILD),build/pimb)
-compact-%: eco-sources
-	$(MAKE) $* PIMB_BUILD=build/compact LAYOUT_SETTINGS=flow/compact.tcl RTL_FILES="$(ECO_RTL)"
-
-compact_block-%: eco-sources
-	$(MAKE) $* PIMB_BUILD=build/compact_block LAYOUT_SETTINGS=flow/compact_block.tcl RTL_FILES="$(ECO_RTL)"
-endif
+include scripts/compact.mk

@@ -67,6 +67,19 @@ if {[info exists ::env(CHECK_SWAP_PINS)]} {
   puts "swapped $first and $second, written to $::env(CHECK_WRITE_DEF)"
 }
 
+# Another: one pin a track east of its place, as a narrower carrier pitch would put it.
+if {[info exists ::env(CHECK_MOVE_PIN)]} {
+  set pin [lindex [[$block findBTerm $::env(CHECK_MOVE_PIN)] getBPins] 0]
+  set box [lindex [$pin getBoxes] 0]
+  set layer [$box getTechLayer]
+  set step [[$tech findLayer M5] getPitchX]
+  lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+  odb::dbBox_destroy $box
+  odb::dbBox_create $pin $layer [expr {$x0 + $step}] $y0 [expr {$x1 + $step}] $y1
+  write_def $::env(CHECK_WRITE_DEF)
+  puts "moved $::env(CHECK_MOVE_PIN) one track east, written to $::env(CHECK_WRITE_DEF)"
+}
+
 # Another, for a routed layout: one net gets a wire on the layer above the top one.
 if {[info exists ::env(CHECK_RAISE_WIRE)]} {
   set net [$block findNet $::env(CHECK_RAISE_WIRE)]
