@@ -93,6 +93,36 @@ from = ["u_access.access_read_data"]
 to = ["u_apb.prdata_q"]
 reason = "read data of a core access, held while the synchronized acknowledge is high"
 
+# HAND-OFF VIEWS
+# The release 2.0 views, committed beside those of releases 1.0 and 1.1.
+[[rebuilt]]
+committed = "views/2.0/pimb.lef"
+built = "build/compact/final/pimb.lef"
+
+[[rebuilt]]
+committed = "views/2.0/pimb_slow.lib"
+built = "build/compact/final/pimb_slow.lib"
+
+[[rebuilt]]
+committed = "views/2.0/pimb_fast.lib"
+built = "build/compact/final/pimb_fast.lib"
+
+[[rebuilt]]
+committed = "views/2.0/pimb_func.sdc"
+built = "build/compact/final/pimb_func.sdc"
+
+[[rebuilt]]
+committed = "views/2.0/pimb_shift.sdc"
+built = "build/compact/final/pimb_shift.sdc"
+
+[[rebuilt]]
+committed = "views/2.0/pimb_capture.sdc"
+built = "build/compact/final/pimb_capture.sdc"
+
+[[rebuilt]]
+committed = "views/2.0/pimb_scan_chains.txt"
+built = "build/compact/final/pimb_scan_chains.txt"
+
 # POWER
 # The workload loads all four tables over APB before the carriers start; the window is the
 # traffic that follows, at the full sample rate and the 491.52 MSps pattern.
