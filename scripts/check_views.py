@@ -21,7 +21,10 @@ PORTS = [
 ]
 CLOCKS = ["core_clk", "apb_clk"]
 MODES = ["func", "shift", "capture"]
-FORBIDDEN = ["/opt/", "/work/", "/var/", "source"]
+# A hand-off SDC names no path of this machine and sources no other file. Instance names may
+# hold the word source (u_datapath.g_source_hold), so only a source command is refused.
+FORBIDDEN = ["/opt/", "/work/", "/var/"]
+SOURCE_COMMAND = re.compile(r"^\s*source\s")
 
 # TOLERANCE
 # A model figure may differ from the sign-off's by 2 ps plus 3% of the delays that it is made of
@@ -417,10 +420,12 @@ def check_constraints(sdcs, netlist, liberty, out):
         if not Path(path).is_file():
             raise CheckError(f"no {path}")
         text = Path(path).read_text()
-        for word in FORBIDDEN:
-            for number, line in enumerate(text.splitlines(), 1):
+        for number, line in enumerate(text.splitlines(), 1):
+            for word in FORBIDDEN:
                 if word in line:
                     failures.append(f"{mode}: {path} line {number} holds '{word}'")
+            if SOURCE_COMMAND.match(line):
+                failures.append(f"{mode}: {path} line {number} holds 'source'")
     if not Path(netlist).is_file():
         raise CheckError(f"no {netlist}")
     for corner, libraries in liberty.items():

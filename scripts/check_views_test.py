@@ -94,16 +94,16 @@ def main():
         "--skip", "layout", "--skip", "constraints", "--model", f"missing={bad / 'pimb_none.lib'}:SS"],
         [r"views check FAIL: no .*pimb_none\.lib"])[0])
 
-    # Constraints with a machine path and an exception pin that the netlist lacks
+    # Constraints with a machine path, a source command and an exception pin that the netlist lacks
     text, renamed = re.subn(r"^(\s+\[get_pins \{)([^}]*)(\})", r"\1\2_renamed\3",
                             (arguments.final / "pimb_func.sdc").read_text(), count=1, flags=re.M)
     if not renamed:
         sys.exit("no exception pin to rename in pimb_func.sdc")
     sdc = bad / "pimb_func.sdc"
-    sdc.write_text("# written in /work/main/build\n" + text)
+    sdc.write_text("# written in /work/main/build\n" + text + "source settings.sdc\n")
     results.append(run_case("constraints", check + [
         "--skip", "layout", "--skip", "models", "--sdc", f"func={sdc}"],
-        [r"holds '/work/'", r"func at slow: .*not found"])[0])
+        [r"holds '/work/'", r"holds 'source'", r"func at slow: .*not found"])[0])
 
     # A layout other than the one that the sign-off timed
     other = bad / "final"
