@@ -178,8 +178,9 @@ check-floorplan-test: $(BUILD)/2_floorplan.odb
 
 # PICTURE
 picture: $(REPORTS)/7_detail_place/pimb_placed.png
+PICTURE_WIDTH ?= 2000
 $(REPORTS)/7_detail_place/pimb_placed.png: $(BUILD)/7_detail_place.odb flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/7_detail_place.def PICTURE_PNG=$@ \
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/7_detail_place.def PICTURE_WIDTH=$(PICTURE_WIDTH) PICTURE_PNG=$@ \
 		$(STA) flow/picture.tcl > $(REPORTS)/7_detail_place/picture.log 2>&1 \
 		|| { tail -n 20 $(REPORTS)/7_detail_place/picture.log; exit 1; }
 	@echo $@
@@ -205,8 +206,9 @@ congestion-map: $(BUILD)/9_global_route.odb scripts/congestion_map.tcl
 # README PICTURE
 # The small routed picture in doc/ is made from the final DEF by this target.
 .PHONY: picture-doc
+PICTURE_DOC ?= doc/pimb_routed.png
 picture-doc: $(BUILD)/13_final.odb flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen PICTURE_STAGE=13_final PICTURE_WIDTH=800 PICTURE_PNG=doc/pimb_routed.png \
+	QT_QPA_PLATFORM=offscreen PICTURE_STAGE=13_final PICTURE_WIDTH=800 PICTURE_PNG=$(PICTURE_DOC) \
 		$(STA) flow/picture.tcl > $(REPORTS)/13_final/picture_doc.log 2>&1 \
 		|| { tail -n 20 $(REPORTS)/13_final/picture_doc.log; exit 1; }
 

@@ -27,9 +27,9 @@ COMPACT_OWN_CHECKS := check-floorplan check-floorplan-test check-floorplan-eco c
 	scan-shift scan-shift-test scan-clocks-test xcheck xcheck-test vt-share vt-share-test \
 	reset-stages reset-stages-test views-check views-check-test route-guard-test
 
-.PHONY: own-checks-compact signoff-compact compact-views-commit compact-picture
+.PHONY: own-checks-compact signoff-compact compact-views-commit
 own-checks-compact: eco-sources
-	$(MAKE) $(call layout_settings,compact) $(COMPACT_OWN_CHECKS)
+	$(MAKE) -k $(call layout_settings,compact) $(COMPACT_OWN_CHECKS)
 	$(MAKE) layout-measures
 
 # SIGN-OFF
