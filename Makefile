@@ -236,6 +236,16 @@ layout-measures:
 	python3 scripts/layout_measures.py route-5=build/pimb compact=build/compact \
 		--lef $(filter-out %tech_1x_201209.lef,$(LEF_FILES))
 
+# CROSSBAR TRANSFERS
+# The crossbar transfers as the sign-off timed them: worst slack, capture edge and exceptions.
+.PHONY: crossbar-paths
+crossbar-paths:
+	mkdir -p $(CHECKS_BUILD)/crossbar
+	CROSSBAR_SIGNOFF=$(SIGNOFF_DIR) CROSSBAR_OUT=$(CHECKS_BUILD)/crossbar \
+		$(STA) scripts/crossbar_paths.tcl > $(CHECKS_BUILD)/crossbar/crossbar.log 2>&1 \
+		|| { tail -n 20 $(CHECKS_BUILD)/crossbar/crossbar.log; exit 1; }
+	cat $(CHECKS_BUILD)/crossbar/summary.txt
+
 # SIGNOFF
 # The whole sign-off on the final layout, then the project's own checks, each with its
 # bad-input test. SIGNOFF_FLAGS=--record renews runs/signoff.csv.

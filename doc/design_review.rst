@@ -8,12 +8,14 @@ could be shown with a failing case. The plan was then fixed as
 listed, and the specification carries the fixes. Runs named ``test=...`` are testbench runs of
 the sign-off bench check, and the other runs are those of the run records.
 
-Rows D1 to D15 are changes that the design makes against the reviewed plan. They are listed here
+Rows P1 to P15 are changes that the design makes against the reviewed plan. They are listed here
 so that the next review sees them. Rows R1 to R3 are cases from a second read of the plan, again by
 reading alone, each of which held for the plan. Each was then run on the design as built. Rows
 S1 to S4 are findings against the signed-off block of route-4 that closure for the chip had to
 answer. Rows C1 to C5 are the findings against the plan of revision 1.1, term
-conjugation by functional ECO, each with the run or test of the ECO that covers it.
+conjugation by functional ECO, each with the run or test of the ECO that covers it. Rows D1 to D5 are the
+findings against the plan of the compact derivative (release 2.0), each with the run or check of
+the derivative that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -150,45 +152,45 @@ conjugation by functional ECO, each with the run or test of the ECO that covers 
      - minor
      - A channel of about 10 um between the columns.
      - ``place-4``
-   * - D1
+   * - P1
      - The plan read the delay line one edge after the term register, although the read address
        depends only on the sample count and the delay. Latency 22.
      - change
      - The delay line is read on the term register's edge (slot 0) and written on the next
        (slot 1). Latency 21, which is 7 + 2L for loop L, and three spare cycles for wire stages.
      - ``test=workload`` (latency_cycles 21), ``test=delays``
-   * - D2
+   * - P2
      - After a core reset the APB side refuses core resources until its flag clears, which can be
        up to 9 ``apb_clk`` cycles after the core is out of reset. Software could not see when.
      - change
      - COMMAND.CORE_READY. Every access to a core resource ends with PSLVERR while it reads 0.
      - ``test=core_reset``
-   * - D3
+   * - P3
      - A late swap, or a CANCEL racing the swap sample, leaves software unable to tell which
        sample took the new configuration.
      - change
      - SWAP_SAMPLE holds the number of the swap sample, and STATUS.LATE marks S different from
        SWAP_AT.
      - ``test=swap``
-   * - D4
+   * - P4
      - The plan gave PSLVERR only for shadow writes while armed and delays above 512. An unmapped
        address, a write to a read-only register, ARM with CANCEL, or a second ARM had no outcome.
      - change
      - Each ends with PSLVERR and no effect, and a read that fails returns 0. CANCEL while not
        armed is not an error.
      - ``test=errors``
-   * - D5
+   * - P5
      - An ARM written just before an APB reset may be crossing when the reset clears ARMED.
      - change
      - An ARM less than 8 ``apb_clk`` cycles before the reset may or may not be accepted, and is
        never applied in part.
      - ``test=apb_reset``
-   * - D6
+   * - P6
      - The core sets a STATUS bit in the cycle in which software clears it.
      - change
      - The set wins and the bit reads 1.
      - ``test=strobes``
-   * - D7
+   * - P7
      - ``core_rst_n`` falls just before edge E0, with a strobe sampled and an output due at E0.
        The synchronized reset is registered once more before it fans out to about 7,600
        registers, so that this net has a whole cycle, and the core still runs normally at E0.
@@ -197,7 +199,7 @@ conjugation by functional ECO, each with the run or test of the ECO that covers 
      - The core runs normally at E0 and is in reset from E0 + 1. A strobe sampled at E0 is taken
        and an output due at E0 is delivered.
      - ``test=core_reset``, ``test=delays``, ``test=tables``
-   * - D8
+   * - P8
      - An access to a core resource starts just after ``core_rst_n`` falls. The flag reaches the
        APB logic through a two-stage synchronizer, so the access can still see CORE_READY = 1,
        and the plan gave it no outcome.
@@ -206,14 +208,14 @@ conjugation by functional ECO, each with the run or test of the ECO that covers 
        that starts earlier may complete normally, and one that is waiting for the core when the
        reset begins ends with PSLVERR or completes with a value held no later than E0 + 1.
      - ``test=core_reset``
-   * - D9
+   * - P9
      - The plan set DONE when the last stage had switched, which names no edge, so DONE, LATE and
        SWAP_SAMPLE could not be checked against the outputs.
      - change
      - They are set at edge t0(S) + 21, when sample S leaves the output register, and ARMED reads
        0 within 9 ``apb_clk`` cycles after that edge.
      - ``test=swap``
-   * - D10
+   * - P10
      - A CANCEL written before the core has accepted the arm, or one racing sample S. The plan
        gave neither a bound nor an outcome.
      - change
@@ -223,7 +225,7 @@ conjugation by functional ECO, each with the run or test of the ECO that covers 
        DONE. Exactly one of DONE and CANCELLED ends every accepted swap that a core reset does
        not end.
      - ``test=swap``
-   * - D11
+   * - P11
      - An APB access whose setup phase is sampled at F1 + 1, where F1 is the first ``apb_clk``
        edge at which ``apb_rst_n`` is sampled high. The APB logic is still held by its
        synchronizer at that edge, and the plan gave the access no outcome.
@@ -231,7 +233,7 @@ conjugation by functional ECO, each with the run or test of the ECO that covers 
      - An access is served from a setup phase at F1 + 2. One at F1 + 1 or earlier has no effect
        and either gets no response or ends with PSLVERR, and the order is free.
      - ``test=apb_reset``
-   * - D12
+   * - P12
      - In ``shift`` run route-1 missed hold on 474 paths from ``apb_clk`` to ``core_clk`` that end
        on data inputs (-87 ps at SS) and removal at 4 synchronizer clear pins (-48 ps). The shift
        constraints lacked the crossing and reset exceptions of the functional ones.
@@ -241,7 +243,7 @@ conjugation by functional ECO, each with the run or test of the ECO that covers 
        keeps the raw resets that ``test_mode`` passes around the synchronizers out of the shift
        paths. Padding was not taken, at about 2,000 hold buffers.
      - ``route-1``, ``route-2``, sign-off slack in ``shift`` at SS, TT and FF
-   * - D13
+   * - P13
      - Memories stacked directly on one another. The upper memory's lowest pin lies 0.048 um
        above the lower one's M4 obstruction, where no wire reaches it without a spacing fault.
        Run route-1 left 5 M4 spacing markers, one per stack.
@@ -249,14 +251,14 @@ conjugation by functional ECO, each with the run or test of the ECO that covers 
      - Stacked memories stand 0.48 um (ten M4 pitches) apart, and each memory block is 84.5 um
        high.
      - ``route-2``, 0 router violations
-   * - D14
+   * - P14
      - The plan states what test_mode bypasses but not what the ports show in the capture cycles
        of a scan test. A mutant that breaks the bypass went unseen by the bench.
      - change
      - The interface states the capture behaviour: with test_mode at 1 and scan_en at 0 the
        first strobe after a core reset is taken at E1 + 64 and an APB setup at F1 is served.
      - ``test=core_reset``, ``test=apb_reset``
-   * - D15
+   * - P15
      - The abstract LEF obstructed the block shape by shape, which left gaps on M1 to M7 that a
        chip router could use over the block.
      - change
@@ -385,3 +387,52 @@ conjugation by functional ECO, each with the run or test of the ECO that covers 
      - minor
      - The specification's table has 21, and the conjugation adds no stage.
      - ECO bench run test=workload, FIGURE latency_cycles 21
+   * - D1
+     - The density budget counts synthesized cells only: 7,000 um2 in about 12,300 um2 of rows,
+       57 %. The scan swap adds about 560 um2 and release 1.0 grew to 8,698 um2 routed, so the
+       compact rows are about 63 % full placed and 71 % routed, above a placement density of
+       0.60, with nothing left to pad the crossbar.
+     - serious
+     - Fixed. The budget is made on the rows outside the memory blocks, at placement and after
+       routing. The memory channels narrow to 4 um and the hold cells are cut to 44 % of
+       route-5's area. The derivative places at a density of 0.72, above its placed 63.4 %.
+       compact-1 fills its rows to 56.3 % placed and 59.6 % routed.
+     - runs fp-block and fp-row (utilization placed and at global route); compact-1 and
+       ``make layout-measures``; record Compact derivative
+   * - D2
+     - Narrowing both south pin groups moves every carrier pin that faces the abutting carrier
+       mixer (1.0: x = 2.364 to 58.956 um), while the 400 ps input budget assumes that
+       abutment.
+     - serious
+     - Fixed. The carrier pins keep release 1.0's places at 0.432 um; only the term pins narrow,
+       to 0.624 um.
+     - own floorplan check on the compact floorplan, placement and final layout (carrier pins at
+       1.0's places, order and edges), which refuses a carrier pin moved by one track
+   * - D3
+     - The plan told the integrator that the timing models stay the same. The 1.x models carry a
+       clock tree of 178.4 to 226.1 ps at SS, which the chip balances against, and a shorter
+       tree moves every basis output earlier at the canceller and takes hold margin from all
+       eight copies. The 1.x models also give 1.0's area.
+     - serious
+     - Fixed. Release 2.0 has its own LEF, Liberty, constraints and chain table, and the
+       integration notes give its insertion delays beside 1.0's. Only the port budgets stay.
+     - ``views/2.0`` held by rebuilt in pimb-compact; ``make own-checks-compact`` (views against
+       sign-off, which misses on five arcs and is listed in ``signoff/pending``; insertion
+       delay by ``make layout-measures``)
+   * - D4
+     - The hold plan's levers (don't-use list, scan-stitch order, hold repair margins) and the
+       own floorplan check's targets (46 % utilization, channels of at least 9.5 um) live in
+       shared files. Changing them for the derivative changes route-5 and eco-10, and the
+       derivative fails the project's own check.
+     - serious
+     - Fixed. Every such value is a setting with release 1.0's value as its default, and each
+       layout reads a file of its own over them. The floorplan check takes its targets from the
+       layout's settings.
+     - ``make`` rebuilt route-5 (437b97c3...) and eco-10 (bf40badb...) bit for bit after the
+       split; own floorplan checks of all three layouts
+   * - D5
+     - The plan quoted 17.2 % of routing capacity as route-5's figure, which is place-4's trial
+       route, and compared a 57 % density with halos against 1.0's 36 % without.
+     - minor
+     - Figures corrected in the plan. The specification's budget compares rows with rows.
+     - none needed

@@ -72,6 +72,24 @@ except that both reset synchronizers are bypassed, so that the resets act straig
 edge is ``car0_i``, ``car0_q``, ``car0_valid``, ``car1_i`` and so on to ``car3_valid``, then
 ``bas0_i``, ``bas0_q``, ``bas1_i`` and so on to ``bas7_q``, then ``bas_valid``.
 
+Release 2.0, the compact derivative of revision 1.1, has the same ports, order and edges in a
+smaller outline. Its pin places are (release 2.0 only):
+
+=====================  ==============================  ==============  =====================
+edge                   pins                            first to last   pitch
+                                                       centre, x (um)
+=====================  ==============================  ==============  =====================
+south                  ``car0_i`` to ``car3_valid``    2.364 to        0.432 um, as in 1.0
+                                                       58.956
+south                  ``bas0_i`` to ``bas_valid``     62.796 to       0.624 um
+                                                       182.604
+north                  APB, clocks, resets, test       49.740 to       0.624 um
+                                                       125.868
+=====================  ==============================  ==============  =====================
+
+The die of release 2.0 is 188.352 x 119.340 um; that of releases 1.0 and 1.1 is 213.84 x
+135.27 um. The integration notes give the rest of each outline.
+
 Resets
 ------
 

@@ -531,3 +531,142 @@ alone, the registers to patch come from comparing the two netlists register by r
 scripted stage puts the copy's cones into the 1.0 layout with every start cell locked. The
 revision has its own sign-off configuration, ``signoff/pimb_eco.toml``, on the same limits. The
 record Revision 1.1 by functional ECO in ``runs/`` has the registers, cells and timing.
+
+Compact derivative (release 2.0)
+--------------------------------
+
+Release 2.0 is the revision 1.1 function in a smaller outline, for a chip with less room for each
+transmit path. RTL, model, testbench, ports, clocks, modes, constraints and budgets are those of
+revision 1.1, and so is the netlist, which the release 1.0 synthesis script builds from the
+revision 1.1 copy. Only the layout differs. It is built by the same flow from the settings file
+``flow/compact.tcl`` and signed off by the configuration ``pimb-compact``, whose limits add a die
+area of at most 22,480 um2.
+
+The outline was derived from that netlist before the first placement, at 60 % starting
+utilization and 1.6:1:
+
+::
+
+   cells          revision 1.1 netlist, 49,111 cells                     =   7,062.5 um2
+   macros                                                                =   5,617.9 um2
+   core area      (7,062.5 + 5,617.9) / 0.60                             =  21,134.0 um2
+   height         sqrt(21,134.0 / 1.6) = 114.93 um, as 426 rows of 0.27 um =    115.02 um
+   width          1.6 x 115.02 um, as 3,408 sites of 0.054 um             =   184.032 um
+   utilization    12,680.4 / (184.032 x 115.02 = 21,167.4)                =      59.9 %
+   die            core and 2.16 um on each side                          = 188.352 x 119.34 um
+   die area                                                              =  22,477.9 um2
+
+Area budget
+~~~~~~~~~~~
+
+The outline leaves less room than 60 % suggests, because cells grow after synthesis: the scan
+swap, the port buffers, the clock tree and the repairs took release 1.0 from 7,014.5 um2
+synthesized to 7,729 um2 placed and 8,698 um2 routed. The budget is therefore made on the rows
+that remain once the memory blocks, their halos and the channels are taken out, at placement and
+after routing:
+
+=============================================  ===============  ====================  ===============
+figure                                         route-5 (1.0)    plan, compact         compact-1
+=============================================  ===============  ====================  ===============
+row area outside the memory blocks             18,689 um2       12,440 (10 um         13,847 um2
+                                                                channels), 14,000
+                                                                (4 um)
+cells placed                                   7,729 um2        7,771 as 1.0          7,793 um2
+cells routed                                   8,698 um2        8,831 as 1.1          8,256 um2
+rows filled, placed                            41.4 %           63 %, 56 % at 4 um    56.3 %
+rows filled, routed                            46.5 %           71 %, 63 % at 4 um    59.6 %
+=============================================  ===============  ====================  ===============
+
+Two measures are part of the budget. The memory channels narrow from 10 um to 4 um, which gives
+the rows back most of the channels' area, and the hold cells are cut to less than half of
+route-5's (below). The placement density is 0.72, above the placed utilization of 63.4 % of the
+core, so that the placer can spread the arrays and crossbars. The congestion map of the first
+compact placement showed no area over capacity after the global route, so neither gets padding
+or a region of its own.
+
+Floorplan
+~~~~~~~~~
+
+The four tables stand in one row along the north edge, west of the north pins, with their pins
+facing east, and the NCOs sit under them. The delay line keeps release 1.0's block of three
+columns and two rows in the north-east, pins facing west. The array and crossbars fill the
+centre, and the input and output registers sit at the south edge by their pins. The release 1.0
+topology, tables two by two at the west edge, was compared with it at placement and global route
+(record Compact derivative): it missed the NCO to mixer path by 34.8 ps at placement and crowded
+the area where the crossbars meet the delay line, for crossbar transfers 20 um shorter on average
+that keep more than 480 ps of slack in both.
+
+=======================================  ===============  ===============================
+memory                                   orientation      lower-left corner (um)
+=======================================  ===============  ===============================
+table of NCO k, k = 0 to 3               MY               x = 2.160 + 12.366 k, y = 75.168
+delay line, bank 0, column c             R0               x = 128.000 + 20.736 c, y = 75.168
+delay line, bank 1, column c             R0               x = 128.000 + 20.736 c, y = 32.688
+=======================================  ===============  ===============================
+
+The channels between memory columns are 4 um, set by the memory pins' wires alone: the tables'
+pins face the next table's back, and the delay line's face the column to their west. The
+detailed route of compact-1, memory nets included, ended with no violation. The 2 um halos fill
+the channels, so no row lies in them. Stacked delay-line memories keep the 0.48 um gap of
+release 1.0.
+
+::
+
+                 north: apb_*, core_clk, core_rst_n, scan_*, test_mode
+   +--------------------------------------------------------------------+
+   | [T]> [T]> [T]> [T]>   APB, shadow,              <[DL] <[DL] <[DL]  |
+   |                       pending bank                                 |
+   | NCOs                                            <[DL] <[DL] <[DL]  |
+   |        rank A   crossbars   rank B                                 |
+   | input registers, mixers         output selector, delay control,    |
+   |                                 output registers                   |
+   +--------------------------------------------------------------------+
+     car0 .. car3 (west)                   bas0 .. bas7, bas_valid (east)
+
+Pins
+~~~~
+
+The pins keep release 1.0's order and edges. The carrier pins face the abutting carrier mixer, so
+they keep their places, and the 400 ps input budget keeps its meaning. Only the term pins and the
+north pins narrow:
+
+========================  =========  =====================  ================================
+group                     pins       pitch                  centres, x (um)
+========================  =========  =====================  ================================
+carriers, south           132        0.432 um (9 tracks)    2.364 to 58.956, as in 1.0
+terms and bas_valid       193        0.624 um (13 tracks)   62.796 to 182.604
+north                     123        0.624 um (13 tracks)   49.740 to 125.868
+========================  =========  =====================  ================================
+
+The north pins stand between the table row and the delay-line block. ``core_clk`` lies 11 um
+west of the die's centre line.
+
+Power grid
+~~~~~~~~~~
+
+The same power in 22 % less area raises the current density by 30 %. Scaled from route-5's
+2.25 % on VDD, the drop on release 1.0's pitches would come near 2.9 %, too close to the 3 %
+limit to leave room for the memories' estimated power. The M1 and M2 rails, 18 nm wide, are the
+narrowest conductors of the grid and carry each row's current to the nearest M5 strap pair, and
+a rail's drop grows with the square of the distance between pairs. We therefore closed the M5
+pairs from 10.8 um to 7.2 um, which takes one more pair, about seven M5 tracks, in every 21.6 um
+out of 450. M6 keeps 10.8 um and M7 keeps 21.6 um, so the block's supply pins on M7
+keep their pitch. The sign-off measures 2.02 % on VDD and 1.97 % on VSS at the workload
+(signoff-compact-1), under the aim of 2.5 %. The estimate rests on the memories' estimated power.
+
+Hold
+~~~~
+
+Route-5 carries 9,410 hold cells of 756 um2, two thirds of them on scan hops. The derivative
+fixes them at three causes:
+
+- Scan hops between clock leaves see the leaves' skew. After the tree, each chain's flops are
+  regrouped by leaf, with the chain's members and ends kept, so that most hops stay within one
+  leaf. The inversion parity of each chain stays that of its length.
+- The hold repair runs on the ends under its margin only, as the revision 1.1 ECO does.
+- The hold repair may use the kit's delay cells HB1xp67 to HB4xp67 in LVT, which the flow bars
+  for every other command.
+
+The margins are those of release 1.0: 12 ps after the tree (35 ps at the memory inputs), 15 ps at
+global route and 13 ps after routing, against the sign-off's aim of +10 ps. compact-1 carries
+5,364 hold cells of 333 um2, 44 % of route-5's area.

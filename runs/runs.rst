@@ -275,3 +275,44 @@ memories.
      - 0 router markers, drc pass (both)
      - 60,853 and 62,036
      - Release 1.1
+   * - fp-block
+     - compact outline, tables two by two at the west edge, through placement, tree and global
+       route; not chosen
+     - -34.8 (placed), +25.4 (global route)
+     - -158.1 (placed), 0
+     - +12.0 (global route, flow)
+     - 0 (13,498 tracks over capacity on the first routes)
+     - not routed
+     - 56,663, 8,274 um2 at global route
+     - Compact derivative
+   * - fp-row
+     - compact outline, tables in one row along the north edge, through placement, tree and
+       global route; chosen
+     - +26.8 (placed), +14.8 (global route)
+     - 0
+     - +13.5 (global route, flow)
+     - 0 (10,154 tracks over capacity on the first routes)
+     - not routed
+     - 57,067, 8,256 um2 at global route
+     - Compact derivative
+   * - hold-baseline
+     - fp-row with release 1.0's scan order, hold repair and cells, routed, for the hold-cell
+       count (9,669 hold cells, 765.8 um2)
+     - +30.5 (flow)
+     - 0
+     - +13.5 (flow)
+     - 0
+     - 0 router violations
+     - layout compact_hold_baseline
+     - Compact derivative
+   * - compact-1, signoff-compact-1
+     - fp-row routed, with chains grouped by clock leaf, delay cells for hold repair and repair
+       of the ends under the margin only (5,364 hold cells, 332.9 um2); the sign-off with
+       ``--record`` passed 28 checks and every goal
+     - +27.0 (sign-off)
+     - 0
+     - +12.3 (sign-off, every mode)
+     - 0
+     - 0 router violations, drc pass
+     - 57,076, 8,256 um2; die 22,478 um2
+     - Compact derivative

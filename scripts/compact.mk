@@ -22,15 +22,20 @@ compact_hold_baseline-%: eco-sources
 
 # OWN CHECKS
 # The rules of release 1.0 on the compact layout, and the floorplan check on its final DEF as
-# for the ECO. The mutant proofs hold for the 1.0 RTL and are left out.
+# for the ECO. The mutant proofs hold for the 1.0 RTL and are left out. The measures follow:
+# utilization, skew and insertion delay beside route-5, hold cells by class and the crossbar
+# transfers as the sign-off timed them.
 COMPACT_OWN_CHECKS := check-floorplan check-floorplan-test check-floorplan-eco check-floorplan-eco-test \
 	scan-shift scan-shift-test scan-clocks-test xcheck xcheck-test vt-share vt-share-test \
 	reset-stages reset-stages-test views-check views-check-test route-guard-test
 
 .PHONY: own-checks-compact signoff-compact compact-views-commit
 own-checks-compact: eco-sources
-	$(MAKE) -k $(call layout_settings,compact) $(COMPACT_OWN_CHECKS)
-	$(MAKE) layout-measures
+	status=0; \
+	$(MAKE) -k $(call layout_settings,compact) $(COMPACT_OWN_CHECKS) || status=1; \
+	$(MAKE) layout-measures || status=1; \
+	$(MAKE) $(call layout_settings,compact) hold-cells crossbar-paths || status=1; \
+	exit $$status
 
 # SIGN-OFF
 signoff-compact: eco-sources

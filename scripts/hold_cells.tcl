@@ -2,7 +2,8 @@
 # A hold buffer is a cell that the timing repair named hold<number>. Its chain is followed
 # down to the pins that it delays: the shift input of a scan flop is a scan end, reached from
 # a scan input port (scan input) or from the flop before it on the chain (scan hop), and every
-# other end is functional. CHECK_DEF names the layout, HOLD_CELLS_OUT the report.
+# other end is functional. The scan hops are also counted within one clock leaf and between
+# leaves. CHECK_DEF names the layout, HOLD_CELLS_OUT the report.
 source [file join [file dirname [info script]] .. flow settings.tcl]
 
 read_lef $tech_lef
@@ -140,4 +141,51 @@ foreach class $classes {
 set line [format "%-12s %7d %10.1f" total $total_count $total_area]
 puts $line
 puts $report $line
+
+# SCAN HOPS BY LEAF
+# Each hop from one scan flop's output to the next one's shift input, through hold cells and
+# repair buffers, within one clock leaf or between two.
+foreach kind {within between} {
+  set hops($kind) 0
+  set padded($kind) 0
+  set cells($kind) 0
+}
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set net [[$inst findITerm SI] getNet]
+  set on_hop 0
+  set before ""
+  for {set depth 0} {$depth < 200 && $before eq ""} {incr depth} {
+    set driver [driver_of $net]
+    if {$driver eq "" || [string match *BTerm* $driver]} {
+      break
+    }
+    set cell [$driver getInst]
+    if {[string match SDFH* [[$cell getMaster] getName]]} {
+      set before $cell
+    } else {
+      incr on_hop [is_hold $cell]
+      set net [input_net $cell]
+      if {$net eq "NULL"} {
+        break
+      }
+    }
+  }
+  if {$before eq ""} {
+    continue
+  }
+  set kind [expr {[[$before findITerm CLK] getNet] eq [[$inst findITerm CLK] getNet] ? "within" : "between"}]
+  incr hops($kind)
+  incr cells($kind) $on_hop
+  incr padded($kind) [expr {$on_hop > 0}]
+}
+foreach channel [list stdout $report] {
+  foreach kind {within between} {
+    set label [dict get {within "within one leaf" between "between leaves"} $kind]
+    puts $channel [format "scan hops %-16s %6d, %6d of them padded, %6d hold cells" $label \
+      $hops($kind) $padded($kind) $cells($kind)]
+  }
+}
 close $report
