@@ -796,7 +796,9 @@ The models carry the die area of 2.0. The port budgets are those of 1.0. The wor
 slacks at sign-off are +27.0 ps for setup at SS and +12.3 ps for hold at FF. ``make
 own-checks-compact`` compares the models with the sign-off's timing of the port paths: five of
 the 56 arcs lie beyond the check's tolerance, the worst the hold time of ``apb_psel`` at SS
-(30.9 ps in the model, 20.5 ps at sign-off). In that one the model is the more demanding. The
+(30.9 ps in the model, 20.5 ps at sign-off). The models' timer shortens the arcs of cells whose
+inputs are tied together, and the sign-off's timer does not. In that arc the model is the more
+demanding. The
 early clock-to-output of ``apb_pready`` at FF is 5.5 to 5.7 ps later in the model than at
 sign-off, against 5.5 to 5.6 ps allowed, so the chip should time APB hold from the block's
 netlist and parasitics, or keep 6 ps of margin on ``apb_pready``.

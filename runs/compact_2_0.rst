@@ -286,10 +286,16 @@ What failed or was not checked
 - The views check misses on five of the 56 port arcs of the release 2.0 models: apb_psel hold at
   SS by 10.4 ps against 7.6 ps allowed, and at FF apb_psel hold (+6.1 and +7.7 ps) and apb_pready
   early (+5.5 and +5.7 ps) just beyond 5.1 to 5.6 ps. The models come from the router's timer,
-  which times the AO221 arc into ``u_apb.pready_q``, whose inputs A1 and A2 are tied, at 19.7 ps
-  where the open timer gives 27.9 ps on the same parasitics (and the sign-off 27.8 ps). Models
-  written by the open timer instead missed by up to 171 ps on the early outputs, so they were not
-  kept. The miss is listed in ``signoff/pending``; the check test's scaled-arc case fails with it.
+  which shortens an arc whose inputs are tied to one net, taking them as inputs that switch
+  together (``tools/logs/timing_models.txt``). On the path from ``apb_psel`` it times the AO221
+  into ``u_apb.pready_q``, whose inputs A1 and A2 are tied, at 19.7 ps, where the open timer
+  gives 27.9 ps on the same parasitics and the sign-off 27.8 ps. Synthesis maps multiplexers to
+  AO and OA cells with tied inputs, 8,770 of them in compact-1, so the difference lies wherever
+  such a cell sits on a port path; on release 1.0's port paths it stayed within the tolerance.
+  Models written by the open timer instead missed by up to 171 ps on the early outputs, so they
+  were not kept (attempt 1). The miss is listed in ``signoff/pending``; the check test's
+  scaled-arc case fails with it. A scripted ECO that replaces the tied-input cells on the port
+  paths by cells without tied inputs is the next attempt.
 - The views check also refused every line of the compact constraints at first, for the word
   source in the reference pin's name (``g_source_hold``). The check now refuses only a source
   command, and its test shows that.
