@@ -1,3 +1,6 @@
+# BUILD FOLDER
+set build_folder build/compact
+
 # OUTLINE
 # 60% of the revision 1.1 netlist's cells and memories at 1.6:1: 426 rows of 3,408 sites.
 set core_width  184.032

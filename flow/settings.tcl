@@ -41,6 +41,10 @@ set layer_adjustments {M2 0.50 M3 0.30 M4 0.20 M5 0.20 M6 0.20 M7 0.20}
 # The settings below are those of the release 1.0 layout. Another layout names a file of its
 # own in LAYOUT_SETTINGS, which is read after them and sets only what differs.
 
+# BUILD FOLDER
+# Make reads this line of a layout's file to find the folder that the layout builds in.
+set build_folder build/pimb
+
 # OUTLINE
 # Frozen at RTL freeze: 46% utilization at 1.6:1 on the four-multiplier netlist gave 485 rows
 # of 3,880 sites.

@@ -6,10 +6,14 @@
 # with release 1.0's hold settings.
 ifeq ($(PIMB_BUILD),build/pimb)
 
+# A layout's build folder is the build_folder setting of its file, the last one that it sets.
+# $(call layout_folder,NAME)
+layout_folder = $(or $(lastword $(shell sed -n 's/^set build_folder  *//p' flow/$(1).tcl)),$(error flow/$(1).tcl sets no build folder))
+
 # $(call layout_settings,NAME)
-layout_settings = PIMB_BUILD=build/$(1) LAYOUT_SETTINGS=flow/$(1).tcl RTL_FILES="$(ECO_RTL)" \
-	SIGNOFF_CONFIG=signoff/pimb_compact.toml CHECKS_BUILD=build/$(1)/checks \
-	SIGNOFF_DIR=build/signoff/pimb-compact ECO_LAYOUT=build/$(1)
+layout_settings = PIMB_BUILD=$(call layout_folder,$(1)) LAYOUT_SETTINGS=flow/$(1).tcl RTL_FILES="$(ECO_RTL)" \
+	SIGNOFF_CONFIG=signoff/pimb_compact.toml CHECKS_BUILD=$(call layout_folder,$(1))/checks \
+	SIGNOFF_DIR=build/signoff/pimb-compact ECO_LAYOUT=$(call layout_folder,$(1))
 
 compact-%: eco-sources
 	$(MAKE) $* $(call layout_settings,compact)
