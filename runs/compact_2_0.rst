@@ -8,8 +8,9 @@ Its first routed layout, compact-1, passed the whole sign-off (signoff-compact-1
 attempt. One own check, views against sign-off, misses on five model arcs and is listed in
 ``signoff/pending``.
 
-All runs below used 8 threads on the flow's pinned settings, from commit 5b7e217 onwards for
-the layouts and 2cd9719 for the pictures.
+All runs below used 8 threads. The layouts come from the flow and settings of commit 4892d3c,
+which later commits left as they were for every stage, and the pictures from the targets of
+commit 2cd9719.
 
 Settings split
 --------------
