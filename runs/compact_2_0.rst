@@ -281,6 +281,37 @@ The clock figures are the flow's own, from the final stage's report, and ``make 
 puts them beside route-5's. The eco-10 column takes the cells, utilization and hold cells of its
 final DEF. The ECO did not change the tree, so its clock figures are route-5's.
 
+Make signoff from a clean clone
+-------------------------------
+
+``make signoff`` ran once from a clean clone of commit f925fdb beside the project, with an empty
+build folder, in 2 hours 47 minutes (23:03 to 01:50, with a CI run beside it for the first
+half hour). It is a check of the build, not the release: ``--release`` was not run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - sign-off run, verdict
+     - final DEF
+     - own checks
+   * - ``pimb`` (1.0)
+     - signoff-12, SIGNOFF PASS, 30 passed
+     - route-5, SHA-256 437b97c3...
+     - all pass
+   * - ``pimb-eco`` (1.1)
+     - signoff-eco-4, SIGNOFF PASS, 31 passed
+     - eco-10, SHA-256 bf40badb...
+     - all pass
+   * - ``pimb-compact`` (2.0)
+     - signoff-compact-2, SIGNOFF PASS, 30 passed (rebuilt and record included)
+     - compact-1, SHA-256 099b3c74...
+     - all pass but the views check and its scaled-arc case, as listed
+
+The make ended with an error from the compact layout's own checks, as it must while the views
+check misses. Commits 82a3586 and 5a3c6b8 came after f925fdb: the first adds the build folder
+setting, which no stage reads, and the second changes documents only.
+
 What failed or was not checked
 ------------------------------
 

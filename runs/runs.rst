@@ -316,3 +316,14 @@ memories.
      - 0 router violations, drc pass
      - 57,076, 8,256 um2; die 22,478 um2
      - Compact derivative
+   * - route-5, eco-10, compact-1, signoff-12, signoff-eco-4, signoff-compact-2
+     - ``make signoff`` from a clean clone of commit f925fdb beside the project, no ``--release``;
+       all three layouts bit for bit, all three SIGNOFF PASS, own checks pass but the compact
+       views check (listed)
+     - +35.8, +35.8 and +27.0 (sign-off)
+     - 0
+     - +13.9, +11.9 and +12.3 (sign-off, every mode)
+     - as the three layouts
+     - drc pass (all three)
+     - 60,853, 62,036 and 57,076
+     - Compact derivative
