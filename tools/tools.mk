@@ -12,6 +12,8 @@ STA := openroad -exit -no_splash -threads $(THREADS)
 export ECO_HOLD_REPAIR_TCL := tools/hooks/eco_hold_repair.tcl
 # A layout with hold_repair missed sources this one in each hold repair (see hooks/hold_repair.tcl).
 export HOLD_REPAIR_TCL := tools/hooks/hold_repair.tcl
+# A layout with views_tied_inputs single sources this one in each views session (see hooks/views_timer.tcl).
+export VIEWS_TIMER_TCL := tools/hooks/views_timer.tcl
 
 # LIBRARIES
 # LVT comes first because the first library sets the units; the memories come last
