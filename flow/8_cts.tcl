@@ -32,6 +32,43 @@ set_max_transition -clock_path $clock_slew [all_clocks]
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root \
   -sink_clustering_size $leaf_registers -sink_clustering_max_diameter $leaf_diameter
 
+# CLOCK ROOTS AT THE PORTS
+# The tree builder puts a clock's first buffer near the middle of its sinks, and the wire from
+# the port to it then lies inside every arc of the clock. For each clock of
+# clock_roots_at_ports, that buffer moves to the core's edge at its port, so that the port's
+# net stays a few microns long; the legalization below finds its row.
+proc move_to_port {port} {
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $port]
+  if {$bterm eq "NULL"} {
+    error "no port $port"
+  }
+  set loads {}
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [$iterm getInst]
+    }
+  }
+  if {[llength $loads] != 1} {
+    error "port $port drives [llength $loads] cells, not one tree root"
+  }
+  set root [lindex $loads 0]
+  set pin [$bterm getBBox]
+  set core [$block getCoreArea]
+  set master [$root getMaster]
+  set x [expr {([$pin xMin] + [$pin xMax]) / 2 - [$master getWidth] / 2}]
+  set y [expr {([$pin yMin] + [$pin yMax]) / 2 - [$master getHeight] / 2}]
+  set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$master getWidth])}]
+  set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$master getHeight])}]
+  lassign [$root getLocation] old_x old_y
+  $root setLocation $x $y
+  puts [format "clock root %s of %s moved %.1f um to its port" [$root getName] $port \
+    [expr {double(abs($x - $old_x) + abs($y - $old_y)) / $::dbu}]]
+}
+foreach port $clock_roots_at_ports {
+  move_to_port $port
+}
+
 # MEMORY CLOCKS ON THE REGISTER TREE
 # Each memory gets a buffer of its own at the nearest row to its pin. The buffer joins the
 # tree on the nearest branch at a set height above the registers that no other memory uses,

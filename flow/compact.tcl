@@ -30,9 +30,16 @@ set place_density 0.72
 
 # CLOCK TREE AND SCAN
 set scan_order leaf
+# The first buffer of each tree stands at its port, so that the clock pins' arcs in the models
+# hold no wire from the port across the core.
+set clock_roots_at_ports {core_clk apb_clk}
 
 # TIMING REPAIR
 set hold_repair missed
+
+# VIEWS
+# The models time tied inputs one by one, as the sign-off does.
+set views_tied_inputs single
 
 # FLOORPLAN CHECK
 set check_utilization 60.0

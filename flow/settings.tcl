@@ -117,6 +117,7 @@ set skew_limit     40           ;# ps from the earliest to the latest register o
 set port_buffer    BUFx4_ASAP7_75t_L
 set memory_buffer  BUFx12f_ASAP7_75t_L
 set memory_join_height 3        ;# height above the registers of the tree buffer that drives a memory's buffer
+set clock_roots_at_ports {}  ;# clocks whose first tree buffer moves to the port
 set scan_buffers   {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set scan_fanouts   {32 16 16}   ;# loads per buffer, from the scan flops up
 
@@ -131,6 +132,12 @@ set global_route_hold_margin  15
 set route_setup_margin 0
 set route_hold_margin  13
 set hold_repair        all
+
+# VIEWS
+# A cell whose inputs share one net: the timing models time those inputs as switching
+# together (joint), the default of the router's timer, or one by one (single), as the
+# sign-off's timer does. single is the tools folder's hook for the views.
+set views_tied_inputs joint
 
 # FLOORPLAN CHECK
 set check_utilization 46.0      ;# percent at the floorplan

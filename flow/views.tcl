@@ -70,6 +70,13 @@ if {$mode ne ""} {
   }
   load_stage 13_final
 
+  # TIED INPUTS
+  if {$::views_tied_inputs eq "single"} {
+    source $::env(VIEWS_TIMER_TCL)
+  } elseif {$::views_tied_inputs ne "joint"} {
+    error "unknown views_tied_inputs $::views_tied_inputs"
+  }
+
   # PARASITICS
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
   write_spef $final_dir/pimb_$corner.spef
