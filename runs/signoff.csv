@@ -20,19 +20,19 @@ pimb-compact,bench_latency_cycles,21
 pimb-compact,bench_samples_per_kcycle,500
 pimb-compact,bench_traffic_end_ns,68121
 pimb-compact,bench_traffic_start_ns,63051
-pimb-compact,cell_area_um2,8256.14
+pimb-compact,cell_area_um2,8289.5
 pimb-compact,core_area_um2,21167.4
 pimb-compact,die_area_um2,22477.9
 pimb-compact,excepted_endpoints,3110
 pimb-compact,exceptions,19
-pimb-compact,hold_slack_ns,0.012299
+pimb-compact,hold_slack_ns,0.012516
 pimb-compact,max_delays_ns,2
 pimb-compact,period_ns,1
-pimb-compact,power_mw,82.2773
-pimb-compact,setup_slack_ns,0.026992
+pimb-compact,power_mw,82.1982
+pimb-compact,setup_slack_ns,0.04047
 pimb-compact,synth_cells,49111
 pimb-compact,timed_endpoints,48687
-pimb-compact,wire_length_um,342836
+pimb-compact,wire_length_um,343532
 pimb-eco,bench_latency_cycles,21
 pimb-eco,bench_samples_per_kcycle,500
 pimb-eco,bench_traffic_end_ns,68121
