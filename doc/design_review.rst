@@ -396,8 +396,8 @@ the derivative that covers it.
      - Fixed. The budget is made on the rows outside the memory blocks, at placement and after
        routing. The memory channels narrow to 4 um and the hold cells are cut to 44 % of
        route-5's area. The derivative places at a density of 0.72, above its placed 63.4 %.
-       compact-1 fills its rows to 56.3 % placed and 59.6 % routed.
-     - runs fp-block and fp-row (utilization placed and at global route); compact-1 and
+       compact-2 fills its rows to 56.3 % placed and 59.9 % routed.
+     - runs fp-block and fp-row (utilization placed and at global route); compact-2 and
        ``make layout-measures``; record Compact derivative
    * - D2
      - Narrowing both south pin groups moves every carrier pin that faces the abutting carrier
@@ -416,9 +416,9 @@ the derivative that covers it.
      - serious
      - Fixed. Release 2.0 has its own LEF, Liberty, constraints and chain table, and the
        integration notes give its insertion delays beside 1.0's. Only the port budgets stay.
-     - ``views/2.0`` held by rebuilt in pimb-compact; ``make own-checks-compact`` (views against
-       sign-off, which misses on five arcs and is listed in ``signoff/pending``; insertion
-       delay by ``make layout-measures``)
+     - ``views/2.0`` held by rebuilt in pimb-compact (signoff-compact-3); ``make
+       own-checks-compact`` (views against sign-off on all 56 arcs, insertion delay by ``make
+       layout-measures``)
    * - D4
      - The hold plan's levers (don't-use list, scan-stitch order, hold repair margins) and the
        own floorplan check's targets (46 % utilization, channels of at least 9.5 um) live in

@@ -698,8 +698,8 @@ Release 2.0 (compact derivative)
 --------------------------------
 
 Release 2.0 is the revision 1.1 block in a smaller outline: the same ports, registers, clocks,
-modes and port budgets, laid out again as layout compact-1 and signed off by run
-signoff-compact-1 (configuration ``pimb-compact``). Its views are in ``views/2.0``. For the chip
+modes and port budgets, laid out again as layout compact-2 and signed off by run
+signoff-compact-3 (configuration ``pimb-compact``). Its views are in ``views/2.0``. For the chip
 it changes the following.
 
 Outline. The die is 188.352 x 119.340 um (22,477.9 um2, 22 % less than 1.0), the core
@@ -737,7 +737,7 @@ On the north edge ``apb_clk`` stands at x = 104.652 and ``core_clk`` at x = 105.
 Supply straps. The block's supply pins are again its M7 straps, VDD and VSS in pairs every
 21.6 um, 0.544 um wide, nine of each across the die; the chip's M8 straps land on them. Below
 them the M5 straps stand at 7.2 um instead of 10.8 um. The static drop from the M7 pins at the
-workload is 2.02 % on VDD and 1.97 % on VSS (signoff-compact-1), with the memories' estimated
+workload is 2.02 % on VDD and 1.97 % on VSS (signoff-compact-3), with the memories' estimated
 power, against 2.25 % and 2.29 % for 1.0. As for 1.0, the drop in the chip's M8 and M9 comes on
 top and belongs to the chip's budget.
 
@@ -746,6 +746,9 @@ north-east, as the specification's section Compact derivative gives. Nothing of 
 ports; it matters for a chip check that reads the full layout.
 
 Clocks. The tree is shorter than 1.0's, and the chip balances each copy's clock pin against it.
+Each clock port drives one buffer at the core's edge beside it, so the pin's load is that
+buffer's input and a few microns of wire: 2.5 fF on ``apb_clk`` in the SS model, against 7.0 fF
+in 1.0's.
 
 .. list-table::
    :header-rows: 1
@@ -753,60 +756,58 @@ Clocks. The tree is shorter than 1.0's, and the chip balances each copy's clock 
    * - clock
      - corner
      - 1.0: mean arrival at the registers (signoff-9)
-     - 2.0: mean arrival at the registers (signoff-compact-1)
+     - 2.0: mean arrival at the registers (signoff-compact-3)
      - 2.0: clock-tree path in the model, least to greatest (rise)
    * - ``core_clk``
      - SS
      - 216.7 ps
-     - 200.9 ps
-     - 145.7 to 211.9 ps at 27.3 ps slew
+     - 200.6 ps
+     - 145.6 to 213.3 ps at 27.3 ps slew
    * - ``core_clk``
      - TT
      - 161.2 ps
-     - 148.8 ps
+     - 148.6 ps
      - no model
    * - ``core_clk``
      - FF
      - 129.7 ps
-     - 119.6 ps
-     - 91.5 to 131.1 ps at 14.2 ps slew
+     - 119.4 ps
+     - 91.5 to 131.3 ps at 14.2 ps slew
    * - ``apb_clk``
      - SS
      - 120.1 ps
-     - 118.4 ps
-     - 88.7 to 105.3 ps at 52.4 ps slew
+     - 114.6 ps
+     - 89.9 to 113.6 ps at 27.4 ps slew
    * - ``apb_clk``
      - TT
      - 88.3 ps
-     - 86.5 ps
+     - 88.2 ps
      - no model
    * - ``apb_clk``
      - FF
      - 70.7 ps
-     - 68.6 ps
-     - 51.6 to 64.3 ps at 26.2 ps slew
+     - 73.9 ps
+     - 56.4 to 75.7 ps at 14.2 ps slew
 
-The sign-off gives a tree skew of 29.0 ps and a port-register skew of 10.7 ps at SS, against a
+The sign-off gives a tree skew of 31.4 ps and a port-register skew of 11.9 ps at SS, against a
 limit of 50 ps. A chip that swaps 1.0 or 1.1 copies for 2.0 must balance ``core_clk`` about 16 ps
 later at SS and 10 ps later at FF at each copy's pin, or take the 2.0 models, which carry the tree.
+``apb_clk`` reaches 2.0's registers 5.5 ps sooner than 1.0's at SS and 3.2 ps later at FF.
 
 Timing models and constraints. ``views/2.0`` holds the abstract, the SS and FF models of
-``func``, the three mode SDCs and the scan chain table, written from compact-1 as 1.0's were.
-The models carry the die area of 2.0. The port budgets are those of 1.0. The worst internal
-slacks at sign-off are +27.0 ps for setup at SS and +12.3 ps for hold at FF. ``make
-own-checks-compact`` compares the models with the sign-off's timing of the port paths: five of
-the 56 arcs lie beyond the check's tolerance, the worst the hold time of ``apb_psel`` at SS
-(30.9 ps in the model, 20.5 ps at sign-off). The models' timer shortens the arcs of cells whose
-inputs are tied together, and the sign-off's timer does not. In that arc the model is the more
-demanding. The
-early clock-to-output of ``apb_pready`` at FF is 5.5 to 5.7 ps later in the model than at
-sign-off, against 5.5 to 5.6 ps allowed, so the chip should time APB hold from the block's
-netlist and parasitics, or keep 6 ps of margin on ``apb_pready``.
+``func``, the three mode SDCs and the scan chain table, written from compact-2 as 1.0's were,
+except that the models time a cell whose inputs share one net one input at a time, as the
+sign-off does. The models carry the die area of 2.0. The port budgets are those of 1.0. The
+worst internal slacks at sign-off are +40.5 ps for setup at SS and +12.5 ps for hold at FF.
+``make own-checks-compact`` compares the models with the sign-off's timing of the port paths:
+all 56 arcs lie within the check's tolerance, the nearest to its bound the early
+clock-to-output of ``apb_pready`` at SS, 4.4 ps later in the model than at sign-off against
+8.8 ps allowed (1.8 ps of 5.8 ps at FF).
 
 Scan. The same 16 chains on the same ports: chains 0 to 14 on ``core_clk`` with 474 or 475
 flops, chain 15 on ``apb_clk`` with 528 (``views/2.0/pimb_scan_chains.txt``). The flops within
 a chain are in a different order from 1.x, so test patterns must be generated from the 2.0
 netlist.
 
-Power. 82.3 mW at the workload (TT, memories estimated), 57,076 cells after routing in
-8,256.1 um2, 14.2 % of them SLVT.
+Power. 82.2 mW at the workload (TT, memories estimated), 57,427 cells after routing in
+8,289.5 um2, 9.0 % of them SLVT.

@@ -566,15 +566,15 @@ that remain once the memory blocks, their halos and the channels are taken out, 
 after routing:
 
 =============================================  ===============  ====================  ===============
-figure                                         route-5 (1.0)    plan, compact         compact-1
+figure                                         route-5 (1.0)    plan, compact         compact-2
 =============================================  ===============  ====================  ===============
 row area outside the memory blocks             18,689 um2       12,440 (10 um         13,847 um2
                                                                 channels), 14,000
                                                                 (4 um)
 cells placed                                   7,729 um2        7,771 as 1.0          7,793 um2
-cells routed                                   8,698 um2        8,831 as 1.1          8,256 um2
+cells routed                                   8,698 um2        8,831 as 1.1          8,290 um2
 rows filled, placed                            41.4 %           63 %, 56 % at 4 um    56.3 %
-rows filled, routed                            46.5 %           71 %, 63 % at 4 um    59.6 %
+rows filled, routed                            46.5 %           71 %, 63 % at 4 um    59.9 %
 =============================================  ===============  ====================  ===============
 
 Two measures are part of the budget. The memory channels narrow from 10 um to 4 um, which gives
@@ -606,7 +606,7 @@ delay line, bank 1, column c             R0               x = 128.000 + 20.736 c
 
 The channels between memory columns are 4 um, set by the memory pins' wires alone: the tables'
 pins face the next table's back, and the delay line's face the column to their west. The
-detailed route of compact-1, memory nets included, ended with no violation. The 2 um halos fill
+detailed routes of compact-1 and compact-2, memory nets included, ended with no violation. The 2 um halos fill
 the channels, so no row lies in them. Stacked delay-line memories keep the 0.48 um gap of
 release 1.0.
 
@@ -652,7 +652,7 @@ a rail's drop grows with the square of the distance between pairs. We therefore 
 pairs from 10.8 um to 7.2 um, which takes one more pair, about seven M5 tracks, in every 21.6 um
 out of 450. M6 keeps 10.8 um and M7 keeps 21.6 um, so the block's supply pins on M7
 keep their pitch. The sign-off measures 2.02 % on VDD and 1.97 % on VSS at the workload
-(signoff-compact-1), under the aim of 2.5 %. The estimate rests on the memories' estimated power.
+(signoff-compact-1 and signoff-compact-3), under the aim of 2.5 %. The estimate rests on the memories' estimated power.
 
 Hold
 ~~~~
@@ -668,5 +668,15 @@ fixes them at three causes:
   for every other command.
 
 The margins are those of release 1.0: 12 ps after the tree (35 ps at the memory inputs), 15 ps at
-global route and 13 ps after routing, against the sign-off's aim of +10 ps. compact-1 carries
-5,364 hold cells of 333 um2, 44 % of route-5's area.
+global route and 13 ps after routing, against the sign-off's aim of +10 ps. compact-2 carries
+5,415 hold cells of 335 um2, 44 % of route-5's area.
+
+Clock roots and timing models
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first buffer of each clock tree stands at the core's edge beside its port, so that the
+port's net is a few microns long and the clock pin's load is that buffer's input. Where the tree
+builder left it, ``apb_clk``'s root lay 63 um from the port, and the models, which time the
+clock pin from an ideal edge, carried that wire in every ``apb_clk`` arc, up to 3.9 ps more than
+the sign-off counts behind the chip's driver. The models time a cell whose inputs share one net
+one input at a time, as the sign-off does.

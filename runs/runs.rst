@@ -327,3 +327,25 @@ memories.
      - drc pass (all three)
      - 60,853, 62,036 and 57,076
      - Compact derivative
+   * - views-2
+     - compact-1's models written again with tied inputs timed one by one, checked against
+       signoff-compact-1 (attempt 2)
+     - views check: every SS arc within tolerance, ``apb_pready`` early at FF +5.5 and +5.7 ps
+       against 5.5 and 5.6 ps allowed
+     - 
+     - ``apb_psel`` hold within tolerance
+     - 
+     - 
+     - as compact-1
+     - Compact derivative
+   * - compact-2, signoff-compact-3
+     - fp-row routed as compact-1, with each clock's first tree buffer at its port (attempt 3 on
+       the views check; 5,415 hold cells, 334.7 um2); the sign-off with ``--record`` passed 29
+       checks and every goal, and every own check passed, the views check on all 56 arcs
+     - +40.5 (sign-off)
+     - 0
+     - +12.5 (sign-off, every mode)
+     - 0
+     - 0 router violations, drc pass
+     - 57,427, 8,290 um2; die 22,478 um2
+     - Compact derivative
