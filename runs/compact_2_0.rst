@@ -434,6 +434,9 @@ The make ended with an error from the compact layout's own checks, as it must wh
 check misses. Commits 82a3586 and 5a3c6b8 came after f925fdb: the first adds the build folder
 setting, which no stage reads, and the second changes documents only.
 
+Release 2.0 was made later the same way from commit 7ec8d96, with the release run on
+``pimb-compact`` after it (record Release 2.0).
+
 What failed or was not checked
 ------------------------------
 

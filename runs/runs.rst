@@ -349,3 +349,15 @@ memories.
      - 0 router violations, drc pass
      - 57,427, 8,290 um2; die 22,478 um2
      - Compact derivative
+   * - route-5, eco-10, compact-2, signoff-13, signoff-eco-5, signoff-compact-4,
+       release-compact-1
+     - release 2.0: ``make signoff`` on all three configurations and ``--release`` on
+       ``pimb-compact`` from a clean clone of commit 7ec8d96 beside the project; all three layouts
+       bit for bit, all four runs SIGNOFF PASS, every own check passed
+     - +35.8, +35.8 and +40.5 (sign-off)
+     - 0
+     - +13.9, +11.9 and +12.5 (sign-off, every mode)
+     - as the three layouts
+     - 0 router violations, drc pass (all three)
+     - 60,853, 62,036 and 57,427
+     - Release 2.0
