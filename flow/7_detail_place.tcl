@@ -2,6 +2,11 @@ source [file join [file dirname [info script]] setup.tcl]
 set reports [stage_reports 7_detail_place]
 load_stage 6_scan_stitch
 
+# SPARE CELLS
+if {[llength $spare_group] > 0} {
+  source [file join [file dirname [info script]] spare_cells.tcl]
+}
+
 # ROUTING CAPACITY
 foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment

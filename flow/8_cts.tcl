@@ -25,6 +25,34 @@ foreach pin [all_registers -clock_pins] {
 }
 puts "[llength $memory_clocks] memory clock pins taken off the clock"
 
+# MEMORY CLOCK GATES
+# With memory_gate_join_height set, a clock gate that drives only memories comes off the
+# clock too. It joins the register tree below, and the memories' buffers stand behind it.
+set memory_gates {}
+if {$memory_gate_join_height > 0} {
+  foreach entry $memory_clocks {
+    set gated_net [lindex $entry 2]
+    set gate ""
+    foreach iterm [$gated_net getITerms] {
+      if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+        set gate [$iterm getInst]
+      }
+    }
+    if {$gate eq "" || [dict exists $memory_gates $gate]} {
+      continue
+    }
+    foreach iterm [$gated_net getITerms] {
+      if {[$iterm isInputSignal]} {
+        error "[$gate getName] drives [[$iterm getInst] getName] beside its memories"
+      }
+    }
+    set clock_pin [$gate findITerm CLK]
+    dict set memory_gates $gate [$clock_pin getNet]
+    $clock_pin disconnect
+  }
+  puts "[dict size $memory_gates] memory clock gates taken off the clock"
+}
+
 # CLOCK TREES
 # The SDC leaves the clock network without a slew limit; the tree aims at the sign-off
 # limit at its pins.
@@ -106,14 +134,40 @@ proc buffer_heights {net heights} {
   return $highest
 }
 
+proc gate_of {net gates} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [dict exists $gates [$iterm getInst]]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
 set memory_buffers {}
+set gated_buffers {}
 foreach entry $memory_clocks {
   lassign $entry pin iterm root_net
   $iterm connect $root_net
   lassign [center [$iterm getBBox]] x y
-  lappend memory_buffers [list [insert_buffer -buffer_cell $memory_buffer -load_pins $pin \
+  set buffer [insert_buffer -buffer_cell $memory_buffer -load_pins $pin \
     -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-    -buffer_name memory_clock -net_name memory_clock] $pin $root_net]
+    -buffer_name memory_clock -net_name memory_clock]
+  set gate [gate_of $root_net $memory_gates]
+  if {$gate ne ""} {
+    dict lappend gated_buffers $gate [list $x $y]
+  } else {
+    lappend memory_buffers [list $buffer $pin $root_net]
+  }
+}
+
+# Each memory clock gate goes back on its clock and stands amid its memories' buffers.
+dict for {gate clock_net} $memory_gates {
+  [$gate findITerm CLK] connect $clock_net
+  set places [dict get $gated_buffers $gate]
+  set x [expr {[tcl::mathop::+ {*}[lmap place $places {lindex $place 0}]] / [llength $places]}]
+  set y [expr {[tcl::mathop::+ {*}[lmap place $places {lindex $place 1}]] / [llength $places]}]
+  $gate setLocation [expr {$x - [[$gate getMaster] getWidth] / 2}] $y
+  $gate setPlacementStatus PLACED
 }
 detailed_placement
 
@@ -156,6 +210,35 @@ foreach entry $memory_buffers {
     [get_full_name $pin] [$buffer getName] [expr {double(abs($pin_x - $buffer_x) + abs($pin_y - $buffer_y)) / $dbu}] \
     [[[$nearest findITerm Y] getNet] getName] [expr {double($nearest_far) / $dbu}] \
     [expr {$nearest_height == $memory_join_height ? "" : ", height $nearest_height"}]]
+}
+
+# A memory clock gate joins the nearest free tree buffer of memory_gate_join_height.
+dict for {gate clock_net} $memory_gates {
+  array unset height
+  buffer_heights $clock_net height
+  lassign [center [$gate getBBox]] gate_x gate_y
+  set nearest ""
+  foreach inst [array names height] {
+    if {$height($inst) != $memory_gate_join_height || [lsearch -exact $joined $inst] >= 0} {
+      continue
+    }
+    lassign [center [$inst getBBox]] x y
+    set far [expr {abs($x - $gate_x) + abs($y - $gate_y)}]
+    if {$nearest eq "" || $far < $nearest_far} {
+      set nearest $inst
+      set nearest_far $far
+    }
+  }
+  if {$nearest eq ""} {
+    error "no free tree buffer of height $memory_gate_join_height below [$clock_net getName] for [$gate getName]"
+  }
+  lappend joined $nearest
+  set clock_pin [$gate findITerm CLK]
+  $clock_pin disconnect
+  $clock_pin connect [[$nearest findITerm Y] getNet]
+  puts $memory_report [format "%-56s gate %-40s on %-28s %5.1f um away, height %d, %d memories" \
+    [$gate getName]/CLK [[$gate getMaster] getName] [[[$nearest findITerm Y] getNet] getName] \
+    [expr {double($nearest_far) / $dbu}] $memory_gate_join_height [llength [dict get $gated_buffers $gate]]]
 }
 close $memory_report
 

@@ -117,9 +117,17 @@ set skew_limit     40           ;# ps from the earliest to the latest register o
 set port_buffer    BUFx4_ASAP7_75t_L
 set memory_buffer  BUFx12f_ASAP7_75t_L
 set memory_join_height 3        ;# height above the registers of the tree buffer that drives a memory's buffer
+set memory_gate_join_height 0   ;# that of a memory clock gate's tree buffer; 0 leaves such gates on the clock
 set clock_roots_at_ports {}  ;# clocks whose first tree buffer moves to the port
 set scan_buffers   {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set scan_fanouts   {32 16 16}   ;# loads per buffer, from the scan flops up
+
+# SPARE CELLS
+# A layout may place groups of spare cells after global placement: the masters of one group
+# with their counts, and the columns and rows of groups. The default places none.
+set spare_group  {}
+set spare_grid   {0 0}
+set spare_prefix spare_
 
 # TIMING REPAIR
 # Margins in ps for the repair after the tree, at global route and after routing. The hold
