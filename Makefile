@@ -59,7 +59,7 @@ $(BUILD)/5_global_place.odb: flow/5_global_place.tcl $(COMMON) $(BUILD)/4_scan_s
 	$(call no_unmatched_constraints,5_global_place)
 $(BUILD)/6_scan_stitch.odb: flow/6_scan_stitch.tcl $(COMMON) $(BUILD)/5_global_place.odb
 	$(call run_stage,6_scan_stitch)
-$(BUILD)/7_detail_place.odb: flow/7_detail_place.tcl $(COMMON) $(BUILD)/6_scan_stitch.odb
+$(BUILD)/7_detail_place.odb: flow/7_detail_place.tcl flow/spare_cells.tcl $(COMMON) $(BUILD)/6_scan_stitch.odb
 	$(call run_stage,7_detail_place)
 
 # The stages after placement time both corners, SS and FF.
@@ -325,3 +325,8 @@ include scripts/compact.mk
 include scripts/fast.mk
 include scripts/abstract_checks.mk
 include fast/bench.mk
+
+# LOW-POWER RESPIN
+include scripts/low.mk
+include low/bench.mk
+include scripts/power_estimate.mk
