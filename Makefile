@@ -270,18 +270,18 @@ OWN_CHECKS := check-floorplan check-floorplan-test scan-shift scan-shift-test xc
 	reset-stages reset-stages-test views-check views-check-test route-guard-test mutant-proofs mutant-proofs-test
 
 .PHONY: signoff own-checks
-# Release 1.0 and its ECO, which builds on the 1.0 layout, run beside the compact derivative
-# and the speed grade, so that two whole sign-offs share the machine (about 16 GB each). The
-# layout measures read layouts of both lanes and follow them.
-signoff: eco-sources fast-sources
+# Release 1.0 and its ECO, which builds on the 1.0 layout, run beside the compact derivative,
+# the speed grade and the low-power respin, so that two whole sign-offs share the machine (about
+# 16 GB each). The layout measures read layouts of both lanes and follow them.
+signoff: eco-sources fast-sources low-sources
 	mkdir -p $(REPORTS)
 	$(MAKE) signoff-derivatives SKIP_MEASURES=1 > $(REPORTS)/signoff_derivatives.log 2>&1 & derivatives=$$!; \
 	status=0; \
 	$(MAKE) signoff-releases SKIP_MEASURES=1 || status=1; \
 	wait $$derivatives || status=1; \
-	echo 'compact derivative and speed grade:'; \
+	echo 'compact derivative, speed grade and low-power respin:'; \
 	grep -E '^SIGNOFF (PASS|FAIL)|^run |failed|refused|passed a bad' $(REPORTS)/signoff_derivatives.log; \
-	$(MAKE) layout-measures layout-measures-fast || status=1; \
+	$(MAKE) layout-measures layout-measures-fast layout-measures-low || status=1; \
 	exit $$status
 
 .PHONY: signoff-releases signoff-derivatives
@@ -293,6 +293,7 @@ signoff-releases: final gds views
 signoff-derivatives:
 	$(MAKE) signoff-compact
 	$(MAKE) signoff-fast
+	$(MAKE) signoff-low
 
 own-checks:
 	$(MAKE) $(OWN_CHECKS)
@@ -309,6 +310,27 @@ tools-check:
 
 test:
 	signoff run signoff/pimb.toml --only $(SIGNOFF_ONLY)
+
+# The manifest of the files that the released configurations read, written once make signoff
+# has rebuilt them to their checksums and CI's released steps have passed. CI leaves those steps
+# out while the checkout equals it.
+.PHONY: released-inputs
+released-inputs:
+	python3 scripts/released_inputs.py write
+
+# The comparison must report a manifest in which one file's checksum differs.
+.PHONY: released-inputs-test
+released-inputs-test:
+	mkdir -p $(BUILD)/check
+	python3 scripts/released_inputs.py write --manifest $(BUILD)/check/released_inputs.txt > /dev/null
+	sed -i '2s/^./x/' $(BUILD)/check/released_inputs.txt
+	python3 scripts/released_inputs.py check --manifest $(BUILD)/check/released_inputs.txt > $(BUILD)/check/released_inputs.log; \
+	status=$$?; cat $(BUILD)/check/released_inputs.log; \
+	if [ $$status -ne 0 ] && grep -q '^changed: ' $(BUILD)/check/released_inputs.log; then \
+		echo 'the comparison found the changed file'; \
+	else \
+		echo 'the comparison missed the changed file'; exit 1; \
+	fi
 
 SIGNOFF_CONFIG ?= signoff/pimb.toml
 early: $(BUILD)/7_detail_place.odb

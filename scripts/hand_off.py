@@ -13,6 +13,7 @@ CONTENTS = {
     "pimb_shift.sdc": "shift constraints as the timer resolves them on the final database",
     "pimb_capture.sdc": "capture constraints as the timer resolves them on the final database",
     "pimb_scan_chains.txt": "scan chain table: each chain's ports, length and inversion parity, traced in the final netlist",
+    "pimb_spare_cells.txt": "spare cells for metal-only changes: instance, cell, place and orientation in the final layout",
 }
 
 README = """Hand-off views

@@ -19,17 +19,40 @@ $(LOW_SRC)/sources.stamp: $(ECO_PATCHES) $(FAST_PATCHES) $(LOW_PATCHES) $(ECO_OR
 
 # SPARE CELLS
 # The spare cell list for hand-off, with their count, area, reach and clock load, and their
-# power once the sign-off has measured it.
+# power once the sign-off has measured it. The script runs at every call, so that the report
+# takes the sign-off's latest power; the list itself depends only on the final DEF.
 SPARE_LIST := $(PIMB_BUILD)/final/pimb_spare_cells.txt
 SPARE_POWER = $(wildcard $(SIGNOFF_DIR)/power/instances.tsv)
 
 .PHONY: spare-cells
-spare-cells: $(SPARE_LIST)
-$(SPARE_LIST): $(PIMB_BUILD)/13_final.odb scripts/spare_cells.py
+spare-cells: $(PIMB_BUILD)/13_final.odb scripts/spare_cells.py
 	mkdir -p $(REPORTS)/spare_cells
 	python3 scripts/spare_cells.py --def $(PIMB_BUILD)/final/pimb.def --lef $(filter-out %tech_1x_201209.lef,$(LEF_FILES)) \
 		--liberty $(filter %SEQ_LVT_SS_nldm_220123.lib,$(SS_LIBERTY)) $(if $(SPARE_POWER),--power $(SPARE_POWER)) \
-		--list $@ --report $(REPORTS)/spare_cells/spare_cells.rpt
+		--list $(SPARE_LIST) --report $(REPORTS)/spare_cells/spare_cells.rpt
+
+# SPARE FLOPS OFF THE CHAINS
+# The trace must refuse the final netlist with one spare flop renamed out of the spare prefix.
+.PHONY: scan-spares-test
+scan-spares-test: $(CELL_PINS)
+	mkdir -p $(SCAN_DIR)
+	sed 's/ spare_00_dffhqn_0 (/ unlisted_dffhqn_0 (/' $(FINAL_NETLIST) > $(SCAN_DIR)/renamed_spare.v
+	python3 tests/scan/scan_chains.py --netlist $(SCAN_DIR)/renamed_spare.v --pins $(CELL_PINS) \
+		> $(SCAN_DIR)/renamed_spare.log 2>&1; \
+	status=$$?; tail -n 2 $(SCAN_DIR)/renamed_spare.log; \
+	if [ $$status -ne 0 ] && grep -q 'other flops without scan: unlisted_dffhqn_0' $(SCAN_DIR)/renamed_spare.log; then \
+		echo 'the trace refused the flop without scan outside the spares'; \
+	else \
+		echo 'the trace passed a flop without scan outside the spares'; exit 1; \
+	fi
+
+# SLVT RECOVERY
+# The leakage of the final layout's SLVT cells at SS, TT and FF against that of their LVT twins.
+.PHONY: slvt-recovery
+slvt-recovery:
+	mkdir -p $(REPORTS)
+	python3 scripts/slvt_recovery.py $(PIMB_BUILD)/final/pimb.def --liberty $(ASAP7_LIBS) > $(REPORTS)/slvt_recovery.rpt
+	cat $(REPORTS)/slvt_recovery.rpt
 
 # MEMORY SLACK
 # Setup and hold at the memories' pins by class, and at the memory clock gates' enables, as the
@@ -53,23 +76,37 @@ low_settings = PIMB_BUILD=$(call layout_folder,$(1)) LAYOUT_SETTINGS=flow/$(1).t
 low-%: low-sources
 	$(MAKE) $* $(call low_settings,low)
 
+# The trial with the memory clock gates joined at height 3.
+low_join3-%: low-sources
+	$(MAKE) $* $(call low_settings,low_join3)
+
 # OWN CHECKS
 # Those of the speed grade, on the respin's layout. The measures follow: utilization, skew and
 # insertion delay beside releases 1.1 and 3.0, hold cells by class, the crossbar transfers as the
-# sign-off timed them, leakage at SS, TT and FF, the spare cells and the memories' slack.
-LOW_OWN_CHECKS := $(FAST_OWN_CHECKS)
+# sign-off timed them, leakage at SS, TT and FF, the spare cells, the memories' slack and the
+# SLVT cells' leakage against LVT.
+LOW_OWN_CHECKS := $(FAST_OWN_CHECKS) scan-spares-test
 
 .PHONY: own-checks-low layout-measures-low
 own-checks-low: low-sources
 	status=0; \
 	$(MAKE) -k $(call low_settings,low) ABSTRACT_LEF=build/low/final/pimb.lef $(LOW_OWN_CHECKS) || status=1; \
 	$(if $(SKIP_MEASURES),,$(MAKE) layout-measures-low || status=1;) \
-	$(MAKE) $(call low_settings,low) hold-cells crossbar-paths leakage spare-cells memory-slack || status=1; \
+	$(MAKE) $(call low_settings,low) hold-cells crossbar-paths leakage spare-cells memory-slack slvt-recovery || status=1; \
 	exit $$status
 
 layout-measures-low:
 	python3 scripts/layout_measures.py eco-10=build/eco@build/pimb fast-1=build/fast low=build/low \
 		--lef $(filter-out %tech_1x_201209.lef,$(LEF_FILES))
+
+# HAND-OFF VIEWS
+# The release 4.0 views, with the scan chain table and the spare cell list, are copied to
+# views/4.0 with a README that names the layout run (make low-views-commit VIEWS_RUN=NAME).
+.PHONY: low-views-commit
+low-views-commit: low-sources
+	$(MAKE) $(call low_settings,low) views scan-chain-table spare-cells
+	python3 scripts/hand_off.py commit --final build/low/final --views views/4.0 --run "$(VIEWS_RUN)" \
+		--make "make low-views-commit VIEWS_RUN={run}" $(HAND_OFF_VIEWS) pimb_scan_chains.txt pimb_spare_cells.txt
 
 # TESTS AND SIGN-OFF
 # The copy's design, bench, mutants and coverage, as the README's test command runs them for

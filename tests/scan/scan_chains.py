@@ -70,6 +70,10 @@ def write_table(path, chains):
         stream.write('\n'.join(lines) + '\n')
 
 
+def master_of(netlist, name):
+    return netlist.instances[name][0]
+
+
 def main():
     parser = argparse.ArgumentParser(
         description='Traces the scan chains of a flat netlist for the shift bench and the hand-off table.')
@@ -78,6 +82,7 @@ def main():
     parser.add_argument('--chains', type=int, default=16)
     parser.add_argument('--plusargs', help='file of plusargs for the bench')
     parser.add_argument('--table', help='hand-off table of the chains, written only when the trace passes')
+    parser.add_argument('--spare-prefix', default='spare_', help='name prefix of the spare cells')
     arguments = parser.parse_args()
 
     with open(arguments.pins) as stream:
@@ -108,6 +113,18 @@ def main():
     print(f'{chained} flops on {arguments.chains} chains, {len(scan_flops)} scan flops in the netlist')
     if chained != len(scan_flops):
         failures.append(f'{len(scan_flops) - chained} scan flops are on no chain')
+
+    # Flops without scan: those with an asynchronous set or clear, which the kit has no scan
+    # flop for and test_mode bypasses, and the spare flops of a metal-only reserve, which take
+    # part in no function and so stay off the chains.
+    plain = [name for name, (master, _) in netlist.instances.items() if master.startswith('DFF')]
+    spares = [name for name in plain if name.startswith(arguments.spare_prefix)]
+    asynchronous = [name for name in plain if name not in spares and master_of(netlist, name).startswith('DFFASR')]
+    others = sorted(set(plain) - set(spares) - set(asynchronous))
+    print(f'{len(plain)} flops without scan: {len(asynchronous)} with an asynchronous set or clear, '
+          f'{len(spares)} spare flops ({arguments.spare_prefix}*)')
+    if others:
+        failures.append(f"{len(others)} other flops without scan: {', '.join(others[:4])}")
     if arguments.plusargs:
         with open(arguments.plusargs, 'w') as stream:
             stream.write('\n'.join(lines) + '\n')
