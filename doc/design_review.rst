@@ -18,7 +18,8 @@ findings against the plan of the compact derivative (release 2.0), each with the
 the derivative that covers it. Rows F1 to F3 are the findings against the plan of the speed grade
 (release 3.0), signed off as ``pimb-fast``, each with the run or check that covers it. The plan
 numbers them S1 to S3; they are F1 to F3 here, in the same order, because rows S1 to S4 above
-came first.
+came first. Rows L1 to L5 are the findings against the plan of the low-power respin (release
+4.0), whose sign-off configuration is ``pimb-low``, each with the run or check that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -485,3 +486,67 @@ came first.
      - ``views/3.0`` held by rebuilt in signoff-fast-1, with its chain table; power of
        signoff-fast-1 (91.4 mW, about 0.73 W for eight copies, an upper bound); integration
        notes, section Release 3.0
+   * - L1
+     - The plan read each table only on the strobe, in reset and for APB accesses, which loses a
+       table write made while the carriers are idle. The workload resets the core, which loads
+       the phasor from the unloaded table, and then writes all 256 entries with no strobe after
+       them. Sample 0 mixes with that phasor, and the workload, which is also the power run,
+       fails. The ``test=tables`` stages "tables loaded while idle" and "tables after core
+       reset" fail the same way, against the interface note's visibility rule for table writes.
+     - serious
+     - Fixed. Each NCO has a refresh bit, set by a table write and cleared by the next lookup,
+       which reads the table at the current phase. A write at edge A reloads the phasor by
+       A + 3, and the visibility rule holds. The word register, ``word_valid`` and the phasor
+       load only after a read, so the ports see what they saw in revision 1.1
+       (``low/rtl.patch``).
+     - ``make low-bench-faults``: without the refresh ``test=workload`` fails with 8 errors and
+       ``test=tables`` with 13, and with it both pass; bench of signoff-low-2 (15 of 15). The
+       copy without the refresh is the mutant that drops it, and both runs kill it. The
+       sign-off's default draw holds no such mutant
+   * - L2
+     - The released tree stage takes every memory clock pin off its net and joins a new buffer
+       to a register-tree buffer of height 3 or 2 under that net. Behind a clock gate the net
+       holds only new buffers, so the stage stops with no free tree buffer. A gate near the
+       root gives the macros a branch apart from their registers, and a gate beside the macros
+       puts its delay into their insertion delay and takes it from memory-input hold (+29.4 ps
+       at FF on route-5).
+     - serious
+     - Fixed. The respin's tree stage takes each memory clock gate off the clock too and joins
+       its clock pin to the nearest free register-tree buffer of height 2, with each memory's
+       own buffer behind the gate (``flow/8_cts.tcl``, section MEMORY CLOCK GATES). The height
+       is the layout setting ``memory_gate_join_height``, 2 in ``flow/low.tcl``, and its default
+       0 keeps the released behaviour.
+     - route-5, eco-10, compact-2 and fast-1 rebuilt to their DEF checksums with the changed
+       stages (``make final``, ``eco-final``, ``compact-final``, ``fast-final``; ``make signoff``
+       still to run for release 4.0); memory-input setup and hold by class in the respin's run
+       record (hold at FF at least +15.4 ps); gating checks of signoff-low-2
+   * - L3
+     - Spare flops with tied clock pins are unclocked registers, which the sign-off's
+       constrained check refuses in every mode. Spare scan flops would also fail the own check
+       that every scan flop is on a chain.
+     - serious
+     - Fixed. The spare flops are non-scan ``DFFHQNx1`` flops with D tied, clocked from the
+       nearest ``core_clk`` leaf and named with the prefix ``spare_`` (``flow/spare_cells.tcl``).
+       The scan trace allows flops without scan only with an asynchronous set or clear, or with
+       the spare prefix, because the spare flops are on no chain by design.
+     - constrained check of signoff-low-2 (26 of 26); own scan checks and chain trace on low-2,
+       with ``make low-scan-spares-test``, which refuses a spare flop renamed out of the prefix.
+       signoff-low-1 failed the constrained check with the spare flops' clock pins left
+       unconnected, before the insertion script clocked them
+   * - L4
+     - CI took 31 to 36 minutes at release 3.0 against the aim of 20, and a fifth copy adds
+       about 6 minutes.
+     - minor
+     - CI runs the respin's copy and its flow through placement in full. The released copies
+       and placements run in CI only when a file that they read changes, and otherwise in
+       ``make signoff``. The README maps the CI steps to the configurations.
+     - CI time on the landing commit
+   * - L5
+     - The plan's power parts added to 86.2 mW because leakage was listed beside parts that
+       already contain it (total 84.8 mW). The plan also said that ``capture`` clocks the
+       memories as in revision 1.1, while the gates' test enable is ``scan_en``, so in
+       ``capture`` the memories are clocked only on their accesses.
+     - minor
+     - Figures and the capture sentence corrected in the plan. The specification lists the
+       parts with leakage inside them and states the capture behaviour.
+     - none needed

@@ -898,3 +898,123 @@ M5 straps at 1.0's pitch, and as for 1.0 the drop in the chip's M8 and M9 comes 
 
 Cells. 58,540 after routing in 8,438.3 um2, 16.2 % of them SLVT, in the same die of
 28,926.1 um2.
+
+Release 4.0 (low-power respin)
+------------------------------
+
+Release 4.0 is the revision 1.1 block at 1.0 GHz with gated memory clocks, the table-read rule
+and spare cells, for the chip's volume bin: the same function, ports, registers, modes, port
+budgets and latency of 21 cycles as 1.1, laid out again as layout low-2 and signed off by run
+signoff-low-2 (configuration ``pimb-low``). Its views are in ``views/4.0``. For the chip it
+changes the following.
+
+Abstract. ``views/4.0/pimb.lef`` is byte for byte ``views/1.1/pimb.lef``: outline, pins, pin
+layers, M7 supply pins and obstruction are unchanged, so a 4.0 copy drops into a 1.x slot as it
+stands. The project's abstract check compares the layout with release 1.1's abstract at
+placement and on the abstract written from low-2.
+
+Power. 65.7 mW at the workload (TT, memories estimated), against 85.3 mW for 1.1, 23 % less.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 1.1 (eco-10)
+     - 4.0 (low-2)
+   * - power of one copy at the workload, TT, 0.7 V
+     - 85.3 mW
+     - 65.7 mW
+   * - supply current of one copy, each rail
+     - 122 mA
+     - 94 mA
+   * - eight copies
+     - 0.68 W, 975 mA each rail
+     - 0.53 W, 751 mA each rail
+   * - static drop from the M7 pins, worst rail
+     - 2.24 %
+     - 1.38 %
+
+As for 1.0, the drop in the chip's M8 and M9 comes on top. The memories' part of the figure
+(36.8 mW, of which 26.0 mW is the specification's per-macro estimate) rests on the kit's memory
+model, which charges a clock edge with the chip enable low as fully as an access. The gates
+save that charge in the cycles in which a memory is idle. A real macro spends less in an idle
+cycle, so part of the saving belongs to the model, and the chip's figure with real memories will
+differ. The per-macro estimate does not depend on the clock and stays in the figure.
+
+Clock. ``core_clk`` runs at 1,000 ps in ``func``, as in 1.1. Each clock port drives one buffer
+at the core's edge beside it, as in 2.0 and 3.0, so ``apb_clk`` presents 2.6 fF in the SS model
+and 3.1 fF in the FF model, against 7.1 fF and 7.6 fF in 1.1. ``core_clk`` presents 2.5 fF and
+2.9 fF, as in 1.1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - corner
+     - 1.1: mean arrival at the registers (signoff-eco)
+     - 4.0: mean arrival at the registers (signoff-low-2)
+     - 4.0: clock-tree path in the model, least to greatest (rise)
+   * - ``core_clk``
+     - SS
+     - 218.6 ps
+     - 216.0 ps
+     - 181.8 to 312.2 ps at 27.4 ps slew
+   * - ``core_clk``
+     - TT
+     - 162.4 ps
+     - 161.0 ps
+     - no model
+   * - ``core_clk``
+     - FF
+     - 130.6 ps
+     - 129.8 ps
+     - 109.9 to 187.1 ps at 14.2 ps slew
+   * - ``apb_clk``
+     - SS
+     - 120.7 ps
+     - 119.0 ps
+     - 99.8 to 116.9 ps at 27.7 ps slew
+   * - ``apb_clk``
+     - TT
+     - 88.7 ps
+     - 89.5 ps
+     - no model
+   * - ``apb_clk``
+     - FF
+     - 71.0 ps
+     - 73.0 ps
+     - 60.8 to 72.8 ps at 14.3 ps slew
+
+The memories are clocked through their gates, later than the registers, which is why the
+model's greatest ``core_clk`` path is longer than 1.1's. The registers' skew at SS is 26.5 ps,
+and those on port paths lie within 7.6 ps of the mean. A chip that swaps 1.x copies for 4.0
+balances ``core_clk`` about 3 ps sooner at SS and 1 ps sooner at FF at each copy's pin, or
+takes the 4.0 models, which carry the tree.
+
+Timing models and constraints. ``views/4.0`` holds the abstract, the SS and FF models of
+``func``, the three mode SDCs, the scan chain table and the spare cell list, written from low-2
+as 3.0's were, with inputs that share one net timed one at a time. The worst internal slacks at
+sign-off are +35.7 ps for setup at SS and +14.0 ps for hold at FF. The APB-to-core crossings are
+bounded at 1.8 ns inside the block (the specification, section Low-power respin).
+
+Scan. The same 16 chains on the same ports: chains 0 to 14 on ``core_clk`` with 474 or 475
+flops and chain 15 on ``apb_clk`` with 528 (``views/4.0/pimb_scan_chains.txt``). The scan order
+follows the clock leaves, as in 2.0 and 3.0, so the flops within a chain are in another order
+than in 1.1, and test patterns must be generated again from the 4.0 netlist. The memories are
+not scanned. In capture mode they are clocked only on their accesses, because the gates' test
+enable is ``scan_en``, so the capture cycles of a pattern see the gated clocks.
+
+Spare cells. 572 spare cells in 44 groups stand over the standard-cell area, one group in each
+field of a ten by six grid that reaches outside the memories and their channels
+(``views/4.0/pimb_spare_cells.txt`` lists each cell with its place). Each group holds two NAND2,
+two NOR2, two inverters, two buffers, an AO22, an OAI22, two non-scan flops (``DFFHQNx1``) and
+the tie cell that holds all their data inputs low. Each spare flop is clocked from the nearest
+``core_clk`` leaf. All names begin with ``spare_``, then the group and the cell
+(``spare_07_nand2_0``). A metal-only change takes a spare's input off its group's tie net,
+connects it and the spare's output where the change needs them, and leaves the base layers as
+they are. The farthest point of the core outside the memories is within 77 um (Manhattan) of
+each cell type. The spare cells add 66.7 um2, 40.6 fF of clock load at SS and 0.11 mW at the
+workload.
+
+Cells. 59,100 after routing in 8,498.0 um2, 15.3 % of them SLVT, in the same die of
+28,926.1 um2.

@@ -819,3 +819,260 @@ sign-off's delays.
 
 The trial's classes, each lever with its figures before and after, and the closure of the
 routed layout are in the run record Speed grade at 1.1 GHz.
+
+Low-power respin (release 4.0)
+------------------------------
+
+Release 4.0 is the revision 1.1 function at 1.0 GHz in a layout that draws less power, for the
+chip's volume bin. It takes the place of a 1.x copy in the chip without any change there, and it
+carries spare cells for later metal-only changes. Function, ports, latency in cycles, outline and
+pins are those of release 1.1. Releases 1.0, 1.1, 2.0 and 3.0 stay as they are.
+
+The sources are the revision 1.1 copy, the speed grade's bench patch ``fast/bench.patch`` and
+the respin's RTL patch ``low/rtl.patch``, applied in that order. The bench's two corrections
+hold at 1.0 ns as well (section Bench corrections). The RTL patch gates the memory
+clocks and changes when each NCO reads its table. The ports see the same values in the same
+cycles as in revision 1.1, so the model and the bench stay as they are. The layout is built by
+the same flow from the settings file ``flow/low.tcl``. It keeps release 1.0's outline and macro
+places, and takes release 2.0's hold settings and clock roots at the ports, as the speed grade
+does. All stages time a cell whose inputs share one net one input at a time. The ``func``
+constraints are ``constraints/low/func.sdc``, and ``shift`` and ``capture`` keep those of
+release 1.1. The sign-off configuration is ``pimb-low``. Its limits are those of release 1.0
+with a goal of at most 76.8 mW at the workload.
+
+Targets
+~~~~~~~
+
+========================  ============================================================
+target                    value
+========================  ============================================================
+power                     at most 76.8 mW at the workload at TT (planned about 70 mW)
+``core_clk``              1,000 ps (1.0 GHz) in ``func``
+setup                     SS, 0.63 V, 100 C
+hold                      SS, TT and FF
+uncertainty               30 ps setup, 10 ps hold
+OCV                       5 %
+``apb_clk``               10 ns, asynchronous, in ``func``
+both clocks               10 ns in ``shift`` and ``capture``
+setup slack               at least +10 ps at SS
+hold slack                at least +10 ps, every mode and corner
+``car*`` input delay      400 ps
+``bas*`` output delay     450 ps
+``apb_*`` delays          4 ns in and out
+crossings, APB to core    at most 1.8 ns
+crossings, core to APB    at most 2 ns, as in 1.0, asynchronous resets too
+die                       213.84 x 135.27 um, at most 28,927 um2, with 1.1's pins
+static IR drop            at most 3 % per rail
+threshold voltage         SLVT at most 32 % of cells
+routing                   M1 to M7
+memory power estimates    3 mW per 256x64, 2 mW per 256x32, as 1.0
+========================  ============================================================
+
+The power goal is 10 % below eco-10's 85.3 mW at the workload (85.3 x 0.9 = 76.8 mW). The
+clocks, uncertainty, OCV and port budgets are release 1.0's, and so are the times that the
+budgets leave inside the block (section Timing targets). The outline, die, pin places, pin
+layers and M7 supply straps must be exactly those of release 1.1's abstract
+(``views/1.1/pimb.lef``), as for the speed grade (section Drop-in rule). Lower
+power leaves the static drop more margin under 3 % than release 1.1 had.
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+The sign-off measures route-5 at 84.8 mW on the workload at TT (integration notes, section
+Power and leakage) and eco-10 at 85.3 mW (record Revision 1.1 by functional ECO). Route-5's parts
+are:
+
+=============================================================  ==========
+part                                                           power (mW)
+=============================================================  ==========
+memories, from their Liberty                                   28.5
+memories, the specification's estimates added by the sign-off  26.0
+combinational cells                                            16.7
+sequential cells                                               9.7
+clock tree                                                     3.9
+total                                                          84.8
+=============================================================  ==========
+
+Leakage, 1.4 mW at TT, lies inside these parts. The memories have taken about two thirds of the
+total since the first power run (54.5 of 83.6 mW on route-2, record Power and IR drop on the
+routed layout). We find four causes:
+
+- The memories' Liberty charges 1.345 pJ on each rise and each fall of the memory clock,
+  whatever ``ce_in`` does. A macro with an ungated clock therefore costs
+  2 x 1.345 pJ x 1 GHz = 2.69 mW, and the ten macros 26.9 mW. In revision 1.1 no memory
+  clock is gated, so nearly all of the memories' 28.5 mW is their clock pins.
+- The delay-line banks are enabled only for their reads and writes. At 491.52 MSps a sample
+  arrives every 2.035 cycles and makes one write and at most one read, spread over the two
+  banks, so each bank is enabled in at most about one cycle in two (49.2 %). Its clock is not
+  gated.
+- Each NCO reads its table in each cycle that APB does not take, although its phase moves only
+  on the carrier strobe. The word register and the phasor then reload the values that they hold.
+- eco-10 carries 9,418 hold cells, 6,269 of them on scan hops (record Speed grade at 1.1 GHz,
+  section Hold cells). A hold cell on a scan hop toggles with the functional output of the flop
+  that drives it. With release 2.0's hold settings compact-2 needs 5,415 and fast-1 5,017.
+
+Levers
+~~~~~~
+
+- Memory clock gates. Each delay-line bank's clock passes a gate enabled by the bank's
+  access, and each table's clock a gate enabled by its access (section Memory clock gates).
+- Table reads only where the word is needed (section Table-read rule). With it each table is
+  clocked on the strobe and for APB, about one cycle in two, like a delay-line bank.
+- Release 2.0's hold settings and clock roots at the ports, as in release 3.0. With them
+  releases 2.0 and 3.0 need about 5,000 hold cells, so they are planned to remove about 4,000
+  of eco-10's, most of them on scan hops.
+- Register clock gating beyond revision 1.1's only where the run record shows a register group
+  that loads in each cycle while its value changes once a sample, with the saving measured.
+- SLVT recovery on paths with slack. It lowers the cells' leakage at SS (1.145 mW on route-5)
+  but hardly the TT figure (0.155 mW), so it is reported and not counted on.
+
+The planned gain of the two memory gates follows from the clock-pin charge and the access share:
+
+::
+
+   clock pin, ungated          2 x 1.345 pJ x 1 GHz         =   2.69 mW a macro
+   clocked share               491.52 / 1,000               =   49.2 % of cycles
+   saved a macro               2.69 x (1 - 0.492)           =   1.37 mW
+   delay line, planned         6 x 1.37                     =   8.2 mW
+   tables, planned             4 x 1.37                     =   5.5 mW
+   eco-10 less both            85.3 - 8.2 - 5.5             =  71.6 mW
+
+The hold settings are planned to bring the total to about 70 mW. Neither gate alone reaches the
+goal (85.3 - 8.2 = 77.1 mW), so both are needed. Part of this gain is the memory model's (section
+Memory model caveat).
+
+The sign-off measured 65.7 mW on layout low-2 (run record Low-power respin at 1.0 GHz). The
+delay line's gates saved 12.3 mW, more than planned, because the workload programs a delay of 0
+and its banks are clocked in a quarter of the cycles. The tables saved 5.4 mW and the hold
+settings 1.0 mW.
+
+Table-read rule
+~~~~~~~~~~~~~~~
+
+Each NCO reads its table in these cycles only:
+
+- on the carrier strobe, addressed with the new phase, as in revision 1.1,
+- in core reset, so that the phasor is known when the reset ends,
+- for an APB table access, read or write,
+- once after each table write, at the current phase.
+
+Each NCO has a refresh bit. A table write sets it, and the next lookup, in the first cycle that
+APB leaves free, reads the table at the current phase and clears it. A write at edge A therefore
+reloads the phasor by edge A + 3. The word register, ``word_valid`` and the phasor load only
+after such a read. In all other cycles they hold, where revision 1.1 reloaded the same values, so
+the ports see no difference.
+
+The visibility rule for table writes (interface note, section NCO and phasor) is kept: a table
+write that completes on APB at least 4 core cycles before t0 of sample n is seen by sample n.
+The refresh read is what keeps it. Without it a table loaded while the carriers are idle would
+never reach the phasor. The workload loads its tables after the core reset, and its sample 0
+would mix with the phasor that was read from the unloaded table in reset (design review,
+finding L1).
+
+Memory clock gates
+~~~~~~~~~~~~~~~~~~
+
+Six gates are added, all behind the clock-gate wrapper ``pimb_clock_gate`` with ``scan_en`` as
+test enable:
+
+=================  =====  ==================  =============================================
+gate               count  clocks              enable
+=================  =====  ==================  =============================================
+delay-line bank    2      three macros each   the bank's registered enable (``ram_enable``)
+NCO table          4      one table each      the table's access, lookup or APB
+=================  =====  ==================  =============================================
+
+Each gate's enable is also the chip enable of its macros, so a macro sees the same accesses as
+before. The bank enable is a register output, and the table enable is a short cone from
+registers (the registered strobe, the reset, the refresh bit and the table port's select). The
+sign-off times each as a gating check. In ``shift`` the gates pass the clock, as all gates in
+the design do. In ``capture`` the memories are clocked only on their accesses. They are not
+scanned, so the test coverage does not change.
+
+A gate must not put its delay into the macros' insertion delay, because that delay comes
+straight off the memory-input hold (+29.4 ps at FF on route-5). The released tree stage takes
+each memory clock pin off the clock, gives it a buffer of its own and joins that buffer to the
+nearest free register-tree buffer of height 3 (2 where none is free). Behind a gate the net holds
+no register-tree buffer, so that stage would stop, and a gate near the root would give the
+macros a branch apart from their registers' tree.
+
+The respin's tree stage (``flow/8_cts.tcl``, section MEMORY CLOCK GATES) therefore takes each
+gate's clock pin off the clock too. It places the gate amid its memories' buffers and joins its
+clock pin to the nearest free register-tree buffer of height 2, with each memory's buffer
+behind the gate. A memory is then clocked through a gate and a buffer below a height-2 buffer,
+where a register has one leaf buffer, so the memories are clocked later than their registers
+(on layout low-2, 285.5 ps at SS on average against 231.8 ps), and the hold repair pads their
+inputs to its larger memory margin. The height is the setting
+``memory_gate_join_height``, 2 in ``flow/low.tcl``. Its default 0 leaves the gates on the clock
+and keeps the released behaviour, so route-5, eco-10, compact-2 and fast-1 rebuild to their DEF
+checksums. The run record gives memory-input setup and hold by class.
+
+Spare cells
+~~~~~~~~~~~
+
+The core is divided into a grid of ten columns by six rows. Each field that reaches outside the
+memories and their channels gets one group of spare cells, at the free place of a 1.08 um by
+2.16 um lattice nearest to the field's middle, so that a later metal-only change finds each cell
+type within a short wire of most points. Sixteen fields lie wholly on the memories, which leaves
+44 groups. A group holds:
+
+====================  =====  ==============================================
+cell                  count  use
+====================  =====  ==============================================
+``NAND2x1``           2      logic
+``NOR2x1``            2      logic
+``INVx2``             2      logic
+``BUFx2``             2      logic and buffering
+``AO22x1``            1      logic
+``OAI22x1``           1      logic
+``DFFHQNx1``          2      non-scan flops
+``TIELOx1``           1      ties the group's data inputs low
+total                 13
+====================  =====  ==============================================
+
+The 44 groups give 572 cells and 66.7 um2, about 1 % of the placed cells. The name of each
+spare cell begins with ``spare_`` and gives its group and type (``spare_07_nand2_0``). The cells
+take part in no function.
+
+A flop with a tied clock pin is an unclocked register, which the sign-off's constrained check
+refuses in every mode. The spare flops are therefore clocked from ``core_clk``, and the tree
+builder gives each the nearest leaf, so that a later change also finds a clock at each group.
+Their D inputs are tied. They are on no scan chain, because they take part in no function.
+The project's scan trace allows flops without scan of two kinds only: those with an
+asynchronous set or clear (the reset synchronizers and the core reset flag), for which the kit
+has no scan flop, and the spare flops, which it finds by their prefix.
+
+The groups are placed after global placement, in the detailed placement stage
+(``flow/spare_cells.tcl``), and the repairs leave them where they are. The list of spare cells
+is handed off with the release 4.0 views.
+
+On layout low-2 the spare cells add 40.6 fF of clock load at SS and draw 0.11 mW at the
+workload, almost all of it in the flops' clock pins.
+
+Clock crossings
+~~~~~~~~~~~~~~~
+
+The APB-to-core access crossing has the same three-edge sequence as in the speed grade (speed grade,
+section Clock crossings), with core edges 1,000 ps apart:
+
+::
+
+   first synchronizer stage samples the request          edge C
+   second stage passes it, the load is enabled           edge C + 1
+   access register or pending bank loads                 edge C + 2  =  C + 2,000 ps
+
+A data bit that leaves with the request must reach its register within two core cycles,
+2,000 ps, of its launch, less the register's setup time and the skew between the
+synchronizer's clock and the register's clock. The 2 ns that the limits allow equals the two
+cycles and leaves nothing for setup and skew. The respin's constraints therefore bound every
+APB-to-core crossing at 1,800 ps, which leaves 200 ps for them. The core-to-APB crossings keep
+2 ns, because the APB side loads the read data two ``apb_clk`` cycles (20 ns) after its first
+synchronizer stage samples the acknowledge.
+
+Memory model caveat
+~~~~~~~~~~~~~~~~~~~
+
+The kit's memory models charge a clock edge with the chip enable low as fully as an access. A
+real macro spends less in an idle cycle, so part of the memory gates' saving is the model's, and
+the respin's power figures state this. The sign-off's per-macro estimates of 3 mW and 2 mW do not
+depend on the clock and stay as they are, so the memories' power remains an estimate.

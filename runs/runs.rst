@@ -405,3 +405,36 @@ memories.
      - 0 router violations, drc pass (all four)
      - 60,853, 62,036, 57,427 and 58,540
      - Release 3.0
+   * - low-1, signoff-low-1
+     - the respin's copy synthesized for 1,000 ps and routed in release 1.0's floorplan with
+       release 2.0's hold settings, clock roots at the ports, the memory gates joined at height 2
+       and 572 spare cells; the spare flops' clock pins were left unconnected, so the structure and
+       constrained checks failed (88 pins), every other check passed
+     - +33 (sign-off)
+     - 0
+     - +15.0 (sign-off, FF)
+     - 0
+     - 0 router violations, drc pass
+     - 58,723, 8,498.9 um2; 65.6 mW
+     - Low-power respin at 1.0 GHz
+   * - low_join3
+     - low-2's settings with the memory gates joined at height 3, routed; memories clocked 21 ps
+       earlier, 6,609 hold cells
+     - +19.9 (flow)
+     - 0
+     - +16.0 (flow, FF)
+     - 0
+     - not run
+     - not counted
+     - Low-power respin at 1.0 GHz
+   * - low-2, signoff-low-2
+     - the respin with every spare flop clocked from its nearest leaf; the sign-off with
+       ``--record`` passed 29 checks and every goal, at 65.7 mW against 76.8 mW, and every own
+       check passed
+     - +35.7 (sign-off)
+     - 0
+     - +14.0 (sign-off, every mode)
+     - 0
+     - 0 router violations, drc pass
+     - 59,100, 8,498.0 um2; die 28,926 um2
+     - Low-power respin at 1.0 GHz

@@ -67,3 +67,20 @@ pimb-fast,setup_slack_ns,0.024631
 pimb-fast,synth_cells,50482
 pimb-fast,timed_endpoints,48687
 pimb-fast,wire_length_um,385227
+pimb-low,bench_latency_cycles,21
+pimb-low,bench_samples_per_kcycle,500
+pimb-low,bench_traffic_end_ns,68121
+pimb-low,bench_traffic_start_ns,63051
+pimb-low,cell_area_um2,8498
+pimb-low,core_area_um2,27436.6
+pimb-low,die_area_um2,28926.1
+pimb-low,excepted_endpoints,3110
+pimb-low,exceptions,19
+pimb-low,hold_slack_ns,0.01399
+pimb-low,max_delays_ns,3.8
+pimb-low,period_ns,1
+pimb-low,power_mw,65.7021
+pimb-low,setup_slack_ns,0.035672
+pimb-low,synth_cells,48710
+pimb-low,timed_endpoints,48741
+pimb-low,wire_length_um,372240
