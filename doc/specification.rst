@@ -835,7 +835,9 @@ clocks and changes when each NCO reads its table. The ports see the same values 
 cycles as in revision 1.1, so the model and the bench stay as they are. The layout is built by
 the same flow from the settings file ``flow/low.tcl``. It keeps release 1.0's outline and macro
 places, and takes release 2.0's hold settings and clock roots at the ports, as the speed grade
-does. All stages time a cell whose inputs share one net one input at a time. The ``func``
+does. Its hold margin after routing is 16 ps, 3 ps above the others', because the speed grade's
+router read hold on its APB inputs 3 ps better than the sign-off did. All stages time a cell
+whose inputs share one net one input at a time. The ``func``
 constraints are ``constraints/low/func.sdc``, and ``shift`` and ``capture`` keep those of
 release 1.1. The sign-off configuration is ``pimb-low``. Its limits are those of release 1.0
 with a goal of at most 76.8 mW at the workload.
