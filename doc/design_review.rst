@@ -540,7 +540,8 @@ came first. Rows L1 to L5 are the findings against the plan of the low-power res
      - CI runs the respin's copy and its flow through placement in full. The released copies
        and placements run in CI only when a file that they read changes, and otherwise in
        ``make signoff``. The README maps the CI steps to the configurations.
-     - CI time on the landing commit
+     - ``.ci/run`` from a clean clone: 13 minutes (10 steps) with the released files equal to
+       the manifest, 34 minutes (28 steps) with every step
    * - L5
      - The plan's power parts added to 86.2 mW because leakage was listed beside parts that
        already contain it (total 84.8 mW). The plan also said that ``capture`` clocks the
