@@ -10,8 +10,11 @@ layout, low-2, passed the whole sign-off (signoff-low-2, ``--record``) at 65.7 m
 goal of 76.8 mW, with +35.7 ps of setup at SS and +14.0 ps of hold at FF.
 
 All runs used 8 threads, but the trial low_join3 and the measures, which used 2 to 4 and decided
-nothing that the thread count could change. low-1, low-2 and the sign-off runs come from the
-flow, settings and sources of commit b57dd39, low-1 with the one fault described below.
+nothing that the thread count could change. low-2 and signoff-low-2 come from the sources of
+commit 594e1cd and the flow and settings of b57dd39, built by the make rules of 1aa93a1, and
+``views/4.0`` was committed from low-2 in 71f6703. low-1 came from the same files but the spare
+cell script, which had the one fault described below. A clean clone of 95fd1d0 rebuilt low-2 bit
+for bit.
 
 Sources and bench
 -----------------
@@ -174,8 +177,8 @@ spends less in an idle cycle, so part of the memories' saving is the model's. Th
 estimate of the specification (3 mW and 2 mW) does not depend on the clock and is added
 unchanged.
 
-The rest fell by 0.7 mW, mostly with the shorter wires of the ports' clock roots and the smaller
-layout (372,240 um of signal wire against 424,644 um).
+The rest fell by 0.7 mW, beside 12 % less signal wire (372,240 um against 424,644 um); the
+parts of that were not separated.
 
 Register clock gating
 ---------------------
