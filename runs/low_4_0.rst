@@ -578,9 +578,10 @@ Not run or not checked
 - The early estimate's combinational power rests on a flat default activity and is 9 mW below
   the sign-off's.
 - Release 4.0 has not been made. ``make signoff`` was started on a clean clone of 95fd1d0 beside
-  the project, with an empty build folder, and ran when the session ended, so it is no release
-  run. By then it had rebuilt route-5 (``437b97c3...``), eco-10 (``bf40badb...``), compact-2
-  (``49769a89...``), fast-1 (``2d4c5999...``) and low-2 (``7a6114b6...``) bit for bit, with
-  ``views/4.0`` rebuilt byte for byte, and given SIGNOFF PASS for ``pimb`` (30 checks),
-  ``pimb-eco`` (31), ``pimb-compact`` (30) and ``pimb-fast`` (30). Its sign-off of ``pimb-low``
-  had not ended, and ``signoff run signoff/pimb_low.toml --release`` was not run.
+  the project, with an empty build folder, and was still running its last own checks when the
+  session had to end, so it is no release run. It had rebuilt route-5 (``437b97c3...``), eco-10
+  (``bf40badb...``), compact-2 (``49769a89...``), fast-1 (``2d4c5999...``) and low-2
+  (``7a6114b6...``) bit for bit, with ``views/4.0`` rebuilt byte for byte, passed the own checks
+  of 1.0, 1.1, 2.0 and 3.0, and given SIGNOFF PASS for ``pimb`` (30 checks), ``pimb-eco`` (31),
+  ``pimb-compact`` (30), ``pimb-fast`` (30) and ``pimb-low`` (30, its record check included).
+  ``signoff run signoff/pimb_low.toml --release`` was not run.
