@@ -270,9 +270,9 @@ OWN_CHECKS := check-floorplan check-floorplan-test scan-shift scan-shift-test xc
 	reset-stages reset-stages-test views-check views-check-test route-guard-test mutant-proofs mutant-proofs-test
 
 .PHONY: signoff own-checks
-# Release 1.0 and its ECO, which builds on the 1.0 layout, run beside the compact derivative,
-# the speed grade and the low-power respin, so that two whole sign-offs share the machine (about
-# 16 GB each). The layout measures read layouts of both lanes and follow them.
+# Release 1.0 and revision 1.1 run beside the compact derivative, the speed grade and the
+# low-power respin, so that two whole sign-offs share the machine (about 16 GB each). The layout
+# measures read layouts of both lanes and follow them.
 signoff: eco-sources fast-sources low-sources
 	mkdir -p $(REPORTS)
 	$(MAKE) signoff-derivatives SKIP_MEASURES=1 > $(REPORTS)/signoff_derivatives.log 2>&1 & derivatives=$$!; \
@@ -311,9 +311,9 @@ tools-check:
 test:
 	signoff run signoff/pimb.toml --only $(SIGNOFF_ONLY)
 
-# The manifest of the files that the released configurations read, written once make signoff
-# has rebuilt them to their checksums and CI's released steps have passed. CI leaves those steps
-# out while the checkout equals it.
+# The manifest of the files that the configurations beside the respin read, written once make
+# signoff has built and signed them off and CI's steps for them have passed. CI leaves those
+# steps out while the checkout equals it.
 .PHONY: released-inputs
 released-inputs:
 	python3 scripts/released_inputs.py write
@@ -338,6 +338,7 @@ early: $(BUILD)/7_detail_place.odb
 
 # REVISION 1.1
 include eco/eco.mk
+include eco/swap_bench.mk
 include scripts/eco_checks.mk
 
 # COMPACT DERIVATIVE

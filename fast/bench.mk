@@ -94,9 +94,9 @@ endef
 # a run at 0.909 ns is a run at 0.910 ns, so period-only at 0.909 ns repeats released at 0.910 ns.
 fast-bench-faults: fast-bench-sources
 	$(fast_bench_start)
-	$(call fast_bench_run,released,0.909,apb_reset:19 core_reset:3)
+	$(call fast_bench_run,released,0.909,apb_reset:11 core_reset:3)
 	$(call fast_bench_run,released,0.910,apb_reset:pass core_reset:1)
-	$(call fast_bench_run,e0-only,0.909,apb_reset:19 core_reset:2)
+	$(call fast_bench_run,e0-only,0.909,apb_reset:11 core_reset:2)
 	$(call fast_bench_run,period-only,0.909,apb_reset:pass core_reset:1)
 	$(call fast_bench_run,corrected,0.909,apb_reset:pass core_reset:pass)
 	$(call fast_bench_run,corrected,0.910,apb_reset:pass core_reset:pass)

@@ -66,7 +66,7 @@ reason = "in capture test_mode passes each reset pin around its synchronizer to 
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_access.access_ack", "u_apb.access_request", "u_apb.arm_request", "u_apb.cancel_request", "u_swap.arm_done"]
+from = ["u_access.access_ack", "u_apb.access_request", "u_apb.arm_request", "u_apb.cancel_request", "u_swap.arm_done", "u_swap.core_armed"]
 reason = "request and acknowledge levels of the handshakes, each held until the other side answers"
 
 [[crossing]]
