@@ -13,7 +13,11 @@ set padding {}
 if {$global_padding > 0} {
   set padding [list -pad_left $global_padding -pad_right $global_padding]
 }
-global_placement -timing_driven -routability_driven -density $place_density {*}$padding
+set routability {}
+if {$routability_target ne {}} {
+  set routability [list -routability_target_rc_metric $routability_target]
+}
+global_placement -timing_driven -routability_driven -density $place_density {*}$padding {*}$routability
 global_connect
 
 # CONSTRAINT CHECKS

@@ -13,6 +13,13 @@ set scan_order leaf
 set clock_roots_at_ports {core_clk apb_clk}
 set skew_limit 70
 
+# PLACEMENT
+# The multiplier array crosses an M5 strap at x = 115.5 um, whose vias take horizontal tracks in
+# one gcell column. At the placer's own aim the first global route of the swap-control repair
+# ended one or two tracks over the adjusted capacity there on five or six edges, so cells swell
+# from 90 % of the capacity.
+set routability_target 0.9
+
 # TIMING REPAIR
 set hold_repair missed
 

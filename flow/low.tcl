@@ -13,6 +13,13 @@ set clock_roots_at_ports {core_clk apb_clk}
 # buffers stand behind the gate, so that a memory is clocked at its registers' depth.
 set memory_gate_join_height 2
 
+# PLACEMENT
+# The multiplier array crosses an M5 strap at x = 115.5 um, whose vias take horizontal tracks in
+# one gcell column. At the placer's own aim the first global route of the swap-control repair
+# ended one or two tracks over the adjusted capacity there on five or six edges, so cells swell
+# from 90 % of the capacity.
+set routability_target 0.9
+
 # TIMING REPAIR
 # The speed grade's router read its APB inputs' hold 3 ps better than the sign-off did, so the
 # margin after routing is 3 ps above the others'.

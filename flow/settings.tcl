@@ -93,6 +93,7 @@ set v6_cut_pitch     {0.080 0.080}
 # padding in sites.
 set place_density  0.60
 set global_padding 0            ;# sites on each side of every cell, in global placement
+set routability_target {}       ;# routing demand over capacity at which global placement swells cells; empty keeps the placer's own
 set place_padding  {}
 
 # SCAN
