@@ -1,34 +1,24 @@
 # REVISION 1.1 OWN CHECKS
-# The ECO layout is checked by the rules of release 1.0, in a make of their own pointed at its
-# folders. ECO_LAYOUT can name any folder laid out like build/pimb.
+# The revision 1.1 layout is checked by the rules of release 1.0, with the floorplan check on its
+# final DEF as well. The rules below that read only a final layout serve the other layouts too:
+# ECO_LAYOUT can name any folder laid out like build/pimb.
 ECO_LAYOUT ?= build/eco
 ECO_CHECKS_BUILD ?= $(ECO_LAYOUT)/checks
-ECO_SIGNOFF_DIR ?= build/signoff/pimb-eco
 ECO_FINAL_DEF := $(ECO_LAYOUT)/final/pimb.def
 
-# The ECO folder has no floorplan, placement or routing stage of its own, so this make must not
-# rebuild the copy's synthesized netlist or the views. The -o options keep them as they are,
-# and a check whose file is missing fails.
-ECO_CHECK_SETTINGS = PIMB_BUILD=$(ECO_LAYOUT) CHECKS_BUILD=$(ECO_CHECKS_BUILD) SIGNOFF_DIR=$(ECO_SIGNOFF_DIR) \
-	CHECK_NETLIST=$(ECO_LAYOUT)/final/pimb.v VT_SHARE_INPUT=$(ECO_FINAL_DEF) \
-	-o $(ECO_LAYOUT)/synth/pimb.v -o views
+# The mutant proofs hold for the 1.0 RTL and are left out.
+ECO_OWN_CHECKS := check-floorplan check-floorplan-test check-floorplan-eco check-floorplan-eco-test \
+	scan-shift scan-shift-test scan-clocks-test xcheck xcheck-test vt-share vt-share-test \
+	reset-stages reset-stages-test views-check views-check-test route-guard-test
 
-# The route guard test and the mutant proofs are left out. The guard tests the global-route
-# stage of the 1.0 flow, which the ECO does not run, and the proofs hold for the 1.0 RTL.
-ECO_OWN_CHECKS := check-floorplan-eco check-floorplan-eco-test scan-shift scan-shift-test scan-clocks-test \
-	xcheck xcheck-test vt-share vt-share-test reset-stages reset-stages-test views-check views-check-test
+.PHONY: own-checks-eco check-floorplan-eco check-floorplan-eco-test scan-clocks-test
+own-checks-eco: eco-sources
+	$(MAKE) -k $(eco_settings) $(ECO_OWN_CHECKS)
 
-.PHONY: own-checks-eco check-floorplan-eco check-floorplan-eco-test scan-clocks-test scan-chain-table-eco
-own-checks-eco:
-	$(MAKE) $(ECO_CHECK_SETTINGS) $(ECO_OWN_CHECKS)
-
-scan-chain-table-eco:
-	$(MAKE) $(ECO_CHECK_SETTINGS) scan-chain-table
-
-# FLOORPLAN AND PINS
-# The ECO has no floorplan or placement DEF, so the check reads the final one: outline, memories
-# and keep-outs, pins, routing layers and wires, supplies and chains. Its cells are placed, so
-# the utilization is reported and not held to its target, which applies at the floorplan only.
+# FLOORPLAN AND PINS ON THE FINAL LAYOUT
+# The check reads the final DEF: outline, memories and keep-outs, pins, routing layers and wires,
+# supplies and chains. Its cells are placed, so the utilization is reported and not held to its
+# target, which applies at the floorplan only.
 check-floorplan-eco: $(ECO_FINAL_DEF)
 	CHECK_DEF=$(ECO_FINAL_DEF) $(STA) scripts/check_floorplan.tcl
 

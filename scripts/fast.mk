@@ -59,7 +59,7 @@ own-checks-fast: fast-sources
 	exit $$status
 
 layout-measures-fast:
-	python3 scripts/layout_measures.py eco-10=build/eco@build/pimb compact-2=build/compact fast=build/fast \
+	python3 scripts/layout_measures.py eco=build/eco compact=build/compact fast=build/fast \
 		--lef $(filter-out %tech_1x_201209.lef,$(LEF_FILES))
 
 # TESTS AND SIGN-OFF

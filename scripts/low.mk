@@ -96,7 +96,7 @@ own-checks-low: low-sources
 	exit $$status
 
 layout-measures-low:
-	python3 scripts/layout_measures.py eco-10=build/eco@build/pimb fast-1=build/fast low=build/low \
+	python3 scripts/layout_measures.py eco=build/eco fast=build/fast low=build/low \
 		--lef $(filter-out %tech_1x_201209.lef,$(LEF_FILES))
 
 # HAND-OFF VIEWS

@@ -1,11 +1,10 @@
 #!/usr/bin/env python3
-"""Checksums of the committed files that the released configurations can read.
+"""Checksums of the committed files that the configurations beside the respin can read.
 
-write lists them in the manifest, once make signoff has rebuilt the released layouts to their
-checksums and CI's released steps have passed on them. check compares the checkout with the
-manifest and exits 1 when a file was changed, added or removed, so that CI runs the released
-steps again. The respin's own files and the documents are left out, because no released
-configuration reads them.
+write lists them in the manifest, once make signoff has built and signed off those layouts and
+CI's steps for them have passed. check compares the checkout with the manifest and exits 1 when
+a file was changed, added or removed, so that CI runs those steps again. The respin's own files
+and the documents are left out, because no other configuration reads them.
 """
 import argparse
 import hashlib

@@ -1,4 +1,4 @@
-include = ["signoff/pimb.limits.toml", "signoff/pimb_eco_frozen.toml"]
+include = "signoff/pimb.limits.toml"
 name = "pimb-eco"
 design = "build/eco/src/design.json"
 patience = 3
@@ -130,23 +130,3 @@ built = "build/eco/final/pimb_scan_chains.txt"
 workload = "test=workload"
 from_ns = "traffic_start_ns"
 to_ns = "traffic_end_ns"
-
-# FROZEN LAYOUT
-# The ECO starts from the 1.0 final layout and keeps its ports, pins, pin order, outline,
-# placement and clock tree, with the exceptions that the generated file lists.
-
-# ECO GOALS
-# No start cell moves. The ceilings come from the patch's synthesized size, 1,510 cells
-# (1,485 in the copied cones, 24 registers and a clock gate): two and a half times that for
-# the cells added with the repair's buffers, and four times it for the nets rerouted.
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "cells_added"
-max = 3775
-
-[[goal]]
-figure = "nets_rerouted"
-max = 6040
