@@ -21,7 +21,11 @@ set skew_limit 70
 set routability_target 0.9
 
 # TIMING REPAIR
+# On fast-2 the sign-off read the scan inputs' hold at FF 5.7 ps below the flow, because it times
+# their budget from another register at the mean arrival, and five ends came out under +10 ps.
+# The margin after routing covers that gap.
 set hold_repair missed
+set route_hold_margin 17
 
 # TIMER
 # Every stage and the views time tied inputs one by one, as the sign-off does.
