@@ -20,6 +20,9 @@ the derivative that covers it. Rows F1 to F3 are the findings against the plan o
 numbers them S1 to S3; they are F1 to F3 here, in the same order, because rows S1 to S4 above
 came first. Rows L1 to L5 are the findings against the plan of the low-power respin (release
 4.0), whose sign-off configuration is ``pimb-low``, each with the run or check that covers it.
+Rows W1 and W2 are faults in the APB end of the configuration swap of the built design, found
+after releases 1.0 to 3.0 were made, each with its failing case. The swap-control repair mends
+both in every configuration from revision 1.1 on, and its bench runs cover them.
 
 .. list-table::
    :header-rows: 1
@@ -455,7 +458,7 @@ came first. Rows L1 to L5 are the findings against the plan of the low-power res
        from the period that the clock really has and counts from E0. The copy's design
        description gives ``core_clk`` 0.909 ns. The released configurations keep their released
        bench, and the README lists its two faults.
-     - ``make fast-bench-faults``: ``apb_reset`` fails 19 times at 0.909 ns without the period
+     - ``make fast-bench-faults``: ``apb_reset`` fails 11 times at 0.909 ns without the period
        correction and passes with it, ``core_reset`` fails once at 0.909 and 0.910 ns without
        the count from E0 and passes with it; ``make fast-bench-periods``: every test passes at
        0.909, 0.910 and 1.0 ns; ``make fast-bench-mutants``: 29 of 30 and 20 of 20, as the
@@ -551,3 +554,29 @@ came first. Rows L1 to L5 are the findings against the plan of the low-power res
      - Figures and the capture sentence corrected in the plan. The specification lists the
        parts with leakage inside them and states the capture behaviour.
      - none needed
+   * - W1
+     - A swap is armed with SWAP_AT 200,000 samples ahead and accepted by the core. An APB
+       reset then clears ARMED, while the core keeps the swap. Software reads ARMED = 0, writes a
+       new configuration, arms it and cancels it, all without error, but the new arm waits in
+       the core behind the old swap and the CANCEL reaches neither. With the carriers idle the
+       configuration path stays locked until a core reset, and software cannot read the old
+       swap's outcome before the new swap overwrites SWAP_SAMPLE.
+     - serious
+     - Fixed. The core's accepted state crosses to the APB side through a synchronizer that no
+       reset clears, ARMED reads 1 while the APB side holds an arm or the core holds a swap, and
+       CANCEL reaches a swap that the core holds whatever reset the APB side. ARM and the shadow
+       writes are refused until the swap has ended, so no arm waits in the core behind another.
+     - ``make swap-bench-faults``: ``armed_across_apb_reset`` and ``armed_with_idle_carriers``
+       fail without the repair (147 and 123 errors) and pass with it; bench run
+       ``test=armed_state`` and the held-swap stages of ``test=apb_reset`` in the sign-off of
+       every configuration from revision 1.1 on
+   * - W2
+     - A swap is armed far ahead and ``core_rst_n`` falls. A shadow write set up at the third
+       ``apb_clk`` edge after E0, where COMMAND already reads ARMED = 0, ends with PSLVERR and is
+       not performed, because the error term tests the APB side's arm before the core-reset flag
+       clears it.
+     - minor
+     - Fixed. Every decision on ARMED (the shadow and SWAP_AT write errors, ARM, CANCEL) takes
+       the value that a COMMAND read returns.
+     - ``make swap-bench-faults``: ``armed_at_core_flag`` fails 48 writes at that edge without
+       the repair and passes with it; bench run ``test=armed_state``

@@ -360,6 +360,9 @@ chains has no meaning. The chains shift with the resets released, and the resets
 5. To leave test, lower ``scan_en``, assert both resets, lower ``test_mode`` and release the
    resets.
 
+Scan shift can change the tables and the delay-line words, so software reloads the tables after a
+scan test.
+
 The scan shift simulation follows this sequence, with two cycles at ``scan_en`` 0 before and
 after the shift and no reset pulse between them. Neither ``scan_en`` nor ``test_mode`` is timed as a switching signal, because each mode
 holds both constant. The models hold no arc for either (``scan_en`` presents 12.3 fF at SS,
@@ -665,27 +668,87 @@ rules that stock blocks also break. ASAP7 has no LVS deck, so LVS traced metal a
 cells' pins. The kit has no antenna rules, and the LEF carries no antenna data. The RTL check
 proves 22,540 of 23,724 compare points, and the other 1,184 rest on 20,000 random cycles.
 
+Swap-control repair
+-------------------
+
+Revision 1.1, the compact derivative, the speed grade and the respin carry the swap-control
+repair, each in a layout of its own: eco-11, compact-3, fast-3 and low-3. ``views/1.1``,
+``views/2.0``, ``views/3.0`` and ``views/4.0`` hold the views of these layouts, and the sections
+below give the released layouts' figures where this table does not. Each abstract is byte for
+byte the one of its release, so every copy drops into the same slot.
+
+Software. ARMED reads 1 while the APB side holds an arm or the core holds an accepted swap, also
+after an APB reset, and ARM and the shadow writes are refused while it does. A swap accepted
+before an APB reset is therefore seen and can be cancelled (interface note, sections APB reset and
+Configuration swap). Releases 1.0 to 3.0 read ARMED as 0 for such a swap: software written for
+them treats a swap armed before an APB reset as pending until DONE is set or a core reset has
+cleared it, which stays correct with the repair.
+
+.. list-table::
+   :header-rows: 1
+
+   * - copy
+     - layout
+     - setup at SS
+     - hold at FF
+     - power at the workload, static drop
+     - run
+   * - revision 1.1
+     - eco-11
+     - +32.8 ps
+     - +14.1 ps
+     - 83.1 mW, 2.25 %
+     - signoff-eco-7
+   * - compact derivative
+     - compact-3
+     - +39.1 ps
+     - +11.5 ps
+     - 83.0 mW, 2.02 %
+     - signoff-compact-6
+   * - speed grade
+     - fast-3
+     - +25.7 ps
+     - +11.1 ps
+     - 91.6 mW, 2.46 %
+     - signoff-fast-5
+   * - low-power respin
+     - low-3
+     - +28.1 ps
+     - +14.3 ps
+     - 65.7 mW, 1.28 %
+     - signoff-low-3
+
+The powers are at TT with the memories estimated, and each drop is that of the worse rail from
+the M7 pins. The figures of the speed grade come from the released workload and are an upper
+bound.
+
+Scan. The repair adds two flops on ``apb_clk``, so chain 15 holds 530 flops, and the new layouts
+order the chains again: test patterns must be generated from each new netlist, with the lengths of
+its ``pimb_scan_chains.txt``.
+
 Revision 1.1
 ------------
 
 Revision 1.1 is the same block with TERM_CONJ (interface note, section APB registers), made as a
 functional ECO on the routed database of release 1.0: layout eco-10, signed off by run
-signoff-eco-2 (the release state is in the README). For the chip it changes this much:
+signoff-eco-2 (the release state is in the README). Its views are those of commit 2d7cc29, and
+``views/1.1`` now holds those of eco-11 (section Swap-control repair). For the chip it changes
+this much:
 
 - Software. Address 0x0080 is TERM_CONJ. In 1.0 it was unmapped and every access ended with
   PSLVERR. Nothing else in the register map changes, and a configuration that leaves TERM_CONJ
   at 0 behaves as in 1.0.
 - Abstract. ``views/1.1/pimb.lef`` is byte for byte ``views/pimb.lef``: outline, pins, layers
   and obstruction are unchanged, so the block drops into the same slots.
-- Timing models. ``views/1.1/pimb_slow.lib`` and ``pimb_fast.lib`` are written from the ECO
-  layout as the 1.0 models were. The port budgets and the worst internal slacks are those of
+- Timing models. Release 1.1's SS and FF models were written from the ECO layout as the 1.0
+  models were. The port budgets and the worst internal slacks are those of
   1.0; the worst internal setup slack is 1.0's (+35.8 ps at sign-off), and the worst hold slack
   is +11.9 ps at FF, on a scan hop of 1.0 logic (+13.9 ps in 1.0).
-- Constraints. The three mode SDCs in ``views/1.1`` state the same constraints as 1.0's. Only the
+- Constraints. Release 1.1's three mode SDCs state the same constraints as 1.0's. Only the
   register that each port delay refers to (``-reference_pin``) was chosen again by the timer.
 - Scan. Chains 5 to 12 have two more flops each (475 or 476) and chain 15 has eight more (528).
   Every chain keeps its inversion parity. Test patterns must be generated again from the 1.1
-  netlist, with the lengths of ``views/1.1/pimb_scan_chains.txt``.
+  netlist, with these lengths.
 - Clock tree. The ECO kept the 1.0 tree and hung its 24 new registers and one clock gate on
   existing leaves. The sign-off figures of signoff-eco-2 are an insertion delay of 218.6 ps
   (``clock_latency_ns``) and a skew of 34.2 ps (``clock_skew_ns``).
@@ -699,8 +762,9 @@ Release 2.0 (compact derivative)
 
 Release 2.0 is the revision 1.1 block in a smaller outline: the same ports, registers, clocks,
 modes and port budgets, laid out again as layout compact-2 and signed off by run
-signoff-compact-3 (configuration ``pimb-compact``). Its views are in ``views/2.0``. For the chip
-it changes the following.
+signoff-compact-3 (configuration ``pimb-compact``). Its views are those of commit 7ec8d96, and
+``views/2.0`` now holds those of compact-3 (section Swap-control repair). For the chip it changes
+the following.
 
 Outline. The die is 188.352 x 119.340 um (22,477.9 um2, 22 % less than 1.0), the core
 184.032 x 115.020 um at 2.16 um inside it, in 426 rows. The die spans 3,488 sites and 442 rows,
@@ -794,7 +858,7 @@ limit of 50 ps. A chip that swaps 1.0 or 1.1 copies for 2.0 must balance ``core_
 later at SS and 10 ps later at FF at each copy's pin, or take the 2.0 models, which carry the tree.
 ``apb_clk`` reaches 2.0's registers 5.5 ps sooner than 1.0's at SS and 3.2 ps later at FF.
 
-Timing models and constraints. ``views/2.0`` holds the abstract, the SS and FF models of
+Timing models and constraints. Release 2.0's views hold the abstract, the SS and FF models of
 ``func``, the three mode SDCs and the scan chain table, written from compact-2 as 1.0's were,
 except that the models time a cell whose inputs share one net one input at a time, as the
 sign-off does. The models carry the die area of 2.0. The port budgets are those of 1.0. The
@@ -805,7 +869,7 @@ clock-to-output of ``apb_pready`` at SS, 4.4 ps later in the model than at sign-
 8.8 ps allowed (1.8 ps of 5.8 ps at FF).
 
 Scan. The same 16 chains on the same ports: chains 0 to 14 on ``core_clk`` with 474 or 475
-flops, chain 15 on ``apb_clk`` with 528 (``views/2.0/pimb_scan_chains.txt``). The flops within
+flops, chain 15 on ``apb_clk`` with 528 (release 2.0's chain table). The flops within
 a chain are in a different order from 1.x, so test patterns must be generated from the 2.0
 netlist.
 
@@ -818,7 +882,8 @@ Release 3.0 (speed grade)
 Release 3.0 is the revision 1.1 block with ``core_clk`` at 909 ps (1.1 GHz), for the chip's faster
 bin: the same function, ports, registers, modes and port budgets as 1.1, and the same latency of
 21 cycles, laid out again as layout fast-1 and signed off by run signoff-fast-1 (configuration
-``pimb-fast``). Its views are in ``views/3.0``. For the chip it changes the following.
+``pimb-fast``). Its views are those of commit 2c226b2, and ``views/3.0`` now holds those of
+fast-3 (section Swap-control repair). For the chip it changes the following.
 
 Abstract. ``views/3.0/pimb.lef`` is byte for byte ``views/1.1/pimb.lef``: outline, pins, pin
 layers, M7 supply pins and obstruction are unchanged, so a 3.0 copy drops into a 1.x slot as it
@@ -876,7 +941,7 @@ so its skew at SS is 58.4 ps, against 34.2 ps in 1.1. The registers on port path
 copies for 3.0 balances ``core_clk`` about 5 ps sooner at SS and 3 ps sooner at FF at each
 copy's pin, or takes the 3.0 models, which carry the tree.
 
-Timing models and constraints. ``views/3.0`` holds the abstract, the SS and FF models of
+Timing models and constraints. Release 3.0's views hold the abstract, the SS and FF models of
 ``func`` at 909 ps, the three mode SDCs and the scan chain table, written from fast-1 as 2.0's
 were, with inputs that share one net timed one at a time. The port budgets are 1.0's, in
 picoseconds: the carrier inputs keep 400 ps and the basis outputs 450 ps of the shorter period.
@@ -886,7 +951,7 @@ all 56 arcs lie within the check's tolerance. The APB-to-core crossings are boun
 inside the block (the specification, section Speed grade).
 
 Scan. The same 16 chains on the same ports: chains 0 to 14 on ``core_clk`` with 474 or 475
-flops and chain 15 on ``apb_clk`` with 528 (``views/3.0/pimb_scan_chains.txt``). The scan order
+flops and chain 15 on ``apb_clk`` with 528 (release 3.0's chain table). The scan order
 follows the clock leaves, so the flops within a chain are in another order than in 1.1, and test
 patterns must be generated again from the 3.0 netlist.
 
@@ -904,14 +969,14 @@ Release 4.0 (low-power respin)
 
 Release 4.0 is the revision 1.1 block at 1.0 GHz with gated memory clocks, the table-read rule
 and spare cells, for the chip's volume bin: the same function, ports, registers, modes, port
-budgets and latency of 21 cycles as 1.1, laid out again as layout low-2 and signed off by run
-signoff-low-2 (configuration ``pimb-low``). Its views are in ``views/4.0``. For the chip it
-changes the following.
+budgets and latency of 21 cycles as 1.1, laid out again as layout low-3 with the swap-control
+repair and signed off by run signoff-low-3 (configuration ``pimb-low``). Its views are in
+``views/4.0``. For the chip it changes the following.
 
 Abstract. ``views/4.0/pimb.lef`` is byte for byte ``views/1.1/pimb.lef``: outline, pins, pin
 layers, M7 supply pins and obstruction are unchanged, so a 4.0 copy drops into a 1.x slot as it
 stands. The project's abstract check compares the layout with release 1.1's abstract at
-placement and on the abstract written from low-2.
+placement and on the abstract written from low-3.
 
 Power. 65.7 mW at the workload (TT, memories estimated), against 85.3 mW for 1.1, 23 % less.
 
@@ -920,7 +985,7 @@ Power. 65.7 mW at the workload (TT, memories estimated), against 85.3 mW for 1.1
 
    * - figure
      - 1.1 (eco-10)
-     - 4.0 (low-2)
+     - 4.0 (low-3)
    * - power of one copy at the workload, TT, 0.7 V
      - 85.3 mW
      - 65.7 mW
@@ -929,10 +994,10 @@ Power. 65.7 mW at the workload (TT, memories estimated), against 85.3 mW for 1.1
      - 94 mA
    * - eight copies
      - 0.68 W, 975 mA each rail
-     - 0.53 W, 751 mA each rail
+     - 0.53 W, 750 mA each rail
    * - static drop from the M7 pins, worst rail
      - 2.24 %
-     - 1.38 %
+     - 1.28 %
 
 As for 1.0, the drop in the chip's M8 and M9 comes on top. The memories' part of the figure
 (36.8 mW, of which 26.0 mW is the specification's per-macro estimate) rests on the kit's memory
@@ -942,9 +1007,9 @@ cycle, so part of the saving belongs to the model, and the chip's figure with re
 differ. The per-macro estimate does not depend on the clock and stays in the figure.
 
 Clock. ``core_clk`` runs at 1,000 ps in ``func``, as in 1.1. Each clock port drives one buffer
-at the core's edge beside it, as in 2.0 and 3.0, so ``apb_clk`` presents 2.6 fF in the SS model
-and 3.1 fF in the FF model, against 7.1 fF and 7.6 fF in 1.1. ``core_clk`` presents 2.5 fF and
-2.9 fF, as in 1.1.
+at the core's edge beside it, as in 2.0 and 3.0, so ``apb_clk`` presents 2.5 fF in the SS model
+and 3.0 fF in the FF model, against 7.1 fF and 7.6 fF in 1.1. ``core_clk`` presents 2.5 fF and
+3.0 fF, as in 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -952,53 +1017,53 @@ and 3.1 fF in the FF model, against 7.1 fF and 7.6 fF in 1.1. ``core_clk`` prese
    * - clock
      - corner
      - 1.1: mean arrival at the registers (signoff-eco)
-     - 4.0: mean arrival at the registers (signoff-low-2)
+     - 4.0: mean arrival at the registers (signoff-low-3)
      - 4.0: clock-tree path in the model, least to greatest (rise)
    * - ``core_clk``
      - SS
      - 218.6 ps
-     - 216.0 ps
-     - 181.8 to 312.2 ps at 27.4 ps slew
+     - 215.1 ps
+     - 182.7 to 314.5 ps at 27.4 ps slew
    * - ``core_clk``
      - TT
      - 162.4 ps
-     - 161.0 ps
+     - 160.1 ps
      - no model
    * - ``core_clk``
      - FF
      - 130.6 ps
-     - 129.8 ps
-     - 109.9 to 187.1 ps at 14.2 ps slew
+     - 128.9 ps
+     - 109.1 to 183.9 ps at 14.2 ps slew
    * - ``apb_clk``
      - SS
      - 120.7 ps
-     - 119.0 ps
-     - 99.8 to 116.9 ps at 27.7 ps slew
+     - 116.1 ps
+     - 97.3 to 114.5 ps at 27.7 ps slew
    * - ``apb_clk``
      - TT
      - 88.7 ps
-     - 89.5 ps
+     - 86.8 ps
      - no model
    * - ``apb_clk``
      - FF
      - 71.0 ps
-     - 73.0 ps
-     - 60.8 to 72.8 ps at 14.3 ps slew
+     - 70.3 ps
+     - 60.3 to 69.8 ps at 14.3 ps slew
 
 The memories are clocked through their gates, later than the registers, which is why the
-model's greatest ``core_clk`` path is longer than 1.1's. The registers' skew at SS is 26.5 ps,
-and those on port paths lie within 7.6 ps of the mean. A chip that swaps 1.x copies for 4.0
-balances ``core_clk`` about 3 ps sooner at SS and 1 ps sooner at FF at each copy's pin, or
+model's greatest ``core_clk`` path is longer than 1.1's. The registers' skew at SS is 21.8 ps,
+and those on port paths lie within 8.2 ps of the mean. A chip that swaps 1.x copies for 4.0
+balances ``core_clk`` about 3.5 ps sooner at SS and 1.7 ps sooner at FF at each copy's pin, or
 takes the 4.0 models, which carry the tree.
 
 Timing models and constraints. ``views/4.0`` holds the abstract, the SS and FF models of
-``func``, the three mode SDCs, the scan chain table and the spare cell list, written from low-2
+``func``, the three mode SDCs, the scan chain table and the spare cell list, written from low-3
 as 3.0's were, with inputs that share one net timed one at a time. The worst internal slacks at
-sign-off are +35.7 ps for setup at SS and +14.0 ps for hold at FF. The APB-to-core crossings are
+sign-off are +28.1 ps for setup at SS and +14.3 ps for hold at FF. The APB-to-core crossings are
 bounded at 1.8 ns inside the block (the specification, section Low-power respin).
 
 Scan. The same 16 chains on the same ports: chains 0 to 14 on ``core_clk`` with 474 or 475
-flops and chain 15 on ``apb_clk`` with 528 (``views/4.0/pimb_scan_chains.txt``). The scan order
+flops and chain 15 on ``apb_clk`` with 530 (``views/4.0/pimb_scan_chains.txt``). The scan order
 follows the clock leaves, as in 2.0 and 3.0, so the flops within a chain are in another order
 than in 1.1, and test patterns must be generated again from the 4.0 netlist. The memories are
 not scanned. In capture mode they are clocked only on their accesses, because the gates' test
@@ -1013,8 +1078,8 @@ the tie cell that holds all their data inputs low. Each spare flop is clocked fr
 (``spare_07_nand2_0``). A metal-only change takes a spare's input off its group's tie net,
 connects it and the spare's output where the change needs them, and leaves the base layers as
 they are. The farthest point of the core outside the memories is within 77 um (Manhattan) of
-each cell type. The spare cells add 66.7 um2, 40.6 fF of clock load at SS and 0.11 mW at the
-workload.
+each cell type. The spare cells add 66.7 um2 and 40.6 fF of clock load at SS. Their power was
+0.11 mW at the workload on low-2 and was not measured on low-3.
 
-Cells. 59,100 after routing in 8,498.0 um2, 15.3 % of them SLVT, in the same die of
+Cells. 59,276 after routing in 8,518.8 um2, 13.7 % of them SLVT, in the same die of
 28,926.1 um2.

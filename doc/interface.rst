@@ -123,8 +123,8 @@ does at its first edges after it sees the flag, so a request is never performed 
 The APB side learns of a core reset through a flag that the core reset sets asynchronously in
 the APB domain, so it is seen even while ``apb_clk`` is stopped. The flag reaches the APB
 logic through a two-stage synchronizer. The flag is set just after ``core_clk`` edge E0, so it is
-in force from the third ``apb_clk`` edge after E0; an access to a core resource that starts
-earlier may complete normally. While the flag is set, COMMAND.CORE_READY reads 0, ARMED reads 0, and every access to a core resource (table, STATUS,
+in force from the third ``apb_clk`` edge after E0. An access to a core resource whose setup
+phase is sampled after edge E0 + 1 ends with PSLVERR and has no effect. While the flag is set, COMMAND.CORE_READY reads 0, ARMED reads 0, and every access to a core resource (table, STATUS,
 SAMPLE_COUNT, SWAP_SAMPLE, ARM, CANCEL), writes to SAMPLE_COUNT and SWAP_SAMPLE included,
 completes without wait states with PSLVERR and has no effect. CORE_READY stays 0 until the
 internal core reset has ended and returns to 1 at most 9 ``apb_clk`` edges later, counting only
@@ -156,15 +156,16 @@ answered, so that the master must time it out; which of the two is free. With ``
 F1 + 2 or later is served normally, while one set up earlier has no effect. The start of the
 reset, at edge F0 + 2, is the same in both modes.
 
-An APB reset clears the shadow configuration, SWAP_AT and ARMED. The core keeps running on its
-active configuration. A swap that the core has already accepted (see `Configuration swap`_) is
-not cancelled by an APB reset and completes as programmed. An ARM whose transfer
-completes less than 8 ``apb_clk`` cycles before ``apb_rst_n`` falls, or at edge F0 or F0 + 1, may
-or may not be accepted by the core. Software cannot cancel a swap that the core accepted before
-an APB reset, because ARMED reads 0 for it, and it learns the outcome from STATUS.DONE and
-SWAP_SAMPLE. A table access
-that is still waiting for the core at edge F0 + 2 is dropped. A table write in that position
-may or may not take effect, and is never performed in part.
+An APB reset clears the shadow configuration, SWAP_AT and the arm held on the APB side. The core
+keeps running on its active configuration. A swap that the core has already accepted (see
+`Configuration swap`_) is not cancelled by an APB reset. ARMED reads 1 for it in every access
+served after the reset, however many APB resets come, so software cancels it or waits for its
+outcome as it would without the reset. An ARM whose transfer completes less than 8 ``apb_clk``
+cycles before ``apb_rst_n`` falls, or at edge F0 or F0 + 1, may or may not be accepted by the
+core. ARMED tells which to every access whose setup phase is sampled at edge F1 + 4 or later
+while ``core_clk`` runs. An access to a core resource that is still waiting for the core at edge
+F0 + 2 is dropped. A write in that position may or may not take effect, and is never performed
+in part.
 
 Samples
 -------
@@ -176,6 +177,8 @@ equal in every cycle.
 - A strobe sampled at the edge right after a taken sample is dropped and sets STATUS.RATE_ERROR.
 - When a sample is taken with strobes that differ, the carriers whose strobe is low contribute
   zero and STATUS.STROBE_MISMATCH is set.
+- STROBE_MISMATCH is set at edge t0 + 1, and RATE_ERROR at the edge after the one at which the
+  dropped strobe is sampled.
 - Taken samples are numbered from 0 after each core reset. The number n of a sample is the
   value of SAMPLE_COUNT when it is taken; the counter wraps at 2\ :sup:`32`.
 
@@ -290,18 +293,15 @@ The configuration is the 16 slot words, TERM_SEL, TERM_CONJ (revision 1.1), FCW0
 DELAY. Software writes it into
 the shadow registers, writes SWAP_AT and then COMMAND.ARM. When the arm reaches the core, the
 core copies the shadow and SWAP_AT in one load, so later APB writes and an APB reset cannot
-change that swap. The core accepts the arm at most 8 ``apb_clk`` cycles after the ARM write
-completes. The one exception follows an APB reset, which clears ARMED while a swap that the core
-accepted earlier is still on its way. The core keeps that swap's configuration until its sample
-S has left the output register at edge t0(S) + 21, and accepts a new arm no earlier than the
-edge after that one and at most 8 ``apb_clk`` cycles after the later of that edge and the ARM
-write's completion. ARMED reads 1 meanwhile. The two swaps therefore never mix, and each one's
-sample S is found as below from the time at which the core accepts it.
+change that swap. The core accepts the arm at a ``core_clk`` edge at most 8 ``apb_clk`` cycles
+after the ARM write completes. ARMED reads 1 from the ARM write's completion until the swap ends
+with DONE or CANCELLED, and once the core has accepted the arm also across APB resets, so no new
+ARM or shadow write is taken before software can read the outcome.
 
-The swap sample S is the first sample taken after the core has accepted the arm whose number n
-satisfies (n - SWAP_AT) mod 2\ :sup:`32` < 2\ :sup:`31`. Sample S and every later sample use the
-new configuration in every respect, including the FCW that moves the phase from S to S + 1 and
-the delay. Earlier samples finish on the old configuration. When S ≠ SWAP_AT, STATUS.LATE is set.
+The swap sample S is the first sample, taken at the second ``core_clk`` edge after the
+acceptance or later, whose number n satisfies (n - SWAP_AT) mod 2\ :sup:`32` < 2\ :sup:`31`.
+Sample S and every later sample use the new configuration in every respect, including the FCW
+that moves the phase from S to S + 1 and the delay. Earlier samples finish on the old configuration. When S ≠ SWAP_AT, STATUS.LATE is set.
 The phase accumulators and the delay line are not touched by a swap, so the carrier phase is
 continuous: phase(S + 1) = phase(S) + FCW\ :sub:`new`.
 
@@ -309,10 +309,16 @@ At edge t0(S) + 21, when sample S leaves the output register, STATUS.DONE is set
 STATUS.LATE when it applies) and SWAP_SAMPLE takes the value S. ARMED reads 1 until that edge
 and 0 within 9 ``apb_clk`` cycles after it. COMMAND.CANCEL withdraws an accepted swap whose sample has
 not yet been taken: CANCELLED is set and ARMED reads 0 within 20 ``apb_clk`` cycles after the
-later of the CANCEL write's completion and the arm's acceptance. A CANCEL written before the core
-has accepted the arm therefore takes effect once the arm is accepted. If sample S was taken before the cancel reached the core, the cancel has no effect
-and the swap completes with DONE. Exactly one of DONE and CANCELLED is set for every accepted
-swap that is not ended by a core reset.
+later of the CANCEL write's completion and the arm's acceptance. CANCELLED is set before ARMED
+reads 0, as DONE is. A CANCEL written before the core has accepted the arm therefore takes
+effect once the arm is accepted. If sample S was taken before the cancel reached the core, the
+cancel has no effect and the swap completes with DONE. Exactly one of DONE and CANCELLED is set
+for every accepted swap that is not ended by a core reset.
+
+These bounds, and the one of CORE_READY in `Core reset`_, count from the first ``apb_clk`` edge
+after the event. A read whose setup phase is sampled at the last edge of the bound, or later,
+sees the new value. Bounds in ``apb_clk`` cycles count only ``apb_clk`` edges that occur, and
+the bounds of 8 and 20 also stretch by the time for which ``core_clk`` is stopped.
 
 APB registers
 -------------
@@ -320,7 +326,7 @@ APB registers
 The slave is APB3. Addresses are byte addresses of 32-bit words; ``apb_paddr[1:0]`` are ignored.
 Registers in the APB domain, COMMAND included, and unmapped addresses complete in the first
 access cycle. Core resources insert wait states while the request crosses to ``core_clk`` and
-back (at most 12 ``apb_clk`` cycles while ``core_clk`` runs). If ``core_clk`` stops during such
+back (at most 12 wait states while ``core_clk`` runs). If ``core_clk`` stops during such
 an access, the access waits until it runs again and then completes as it would have, and a read
 returns a value that the register held at a core edge between the setup and the completion.
 ``apb_pready``, ``apb_pslverr`` and ``apb_prdata`` are 0 in every cycle except the last cycle of
@@ -346,7 +352,8 @@ where this note tells it to time a transfer out. Reserved bits read 0 and are ig
      - COMMAND
      - APB
      - R/W
-     - 0
+     - ARMED 0 (1 while the core holds an accepted swap); CORE_READY 0 only while the core-reset
+       flag is set (an APB reset alone leaves it 1)
      - write: [0] ARM, [1] CANCEL; read: [0] ARMED, [1] CORE_READY
    * - 0x0008
      - STATUS
@@ -416,15 +423,17 @@ Each of these ends with PSLVERR and has no effect. A read that ends with PSLVERR
 
 - an address that is not in the map;
 - a write to ID, SAMPLE_COUNT or SWAP_SAMPLE;
-- a write to a shadow register (TERM_CONJ included, in revision 1.1) or SWAP_AT while ARMED is 1;
+- a write to a shadow register (TERM_CONJ included, in revision 1.1) or SWAP_AT while ARMED reads
+  1;
 - a write to DELAY whose bits 9:0 hold a value above 512 (bits 31:10 are reserved);
-- a COMMAND write with both ARM and CANCEL set, or ARM while ARMED is 1;
+- a COMMAND write with both ARM and CANCEL set, or ARM while ARMED reads 1;
 - any access to a core resource while CORE_READY is 0.
 
 While CORE_READY is 1, a write to SAMPLE_COUNT or SWAP_SAMPLE may end with or without wait
-states. A read of STATUS, SAMPLE_COUNT or SWAP_SAMPLE returns the value that the register held at
-some core edge between the access's setup and its completion. CANCEL while ARMED
-is 0 completes without error and has no effect. A COMMAND write with neither
+states. A read of STATUS, SAMPLE_COUNT or SWAP_SAMPLE returns the value that the register held in
+some ``core_clk`` cycle between the access's setup and its completion. Each rule above on ARMED
+takes the value that a COMMAND read set up at the same edge returns. CANCEL while ARMED is 0 and
+CORE_READY is 1 completes without error and has no effect. A COMMAND write with neither
 bit set has no effect.
 
 Requests that meet
@@ -445,12 +454,18 @@ Requests that meet
      - PSLVERR, no effect
    * - CANCEL racing the swap sample
      - either DONE or CANCELLED, never both; SWAP_SAMPLE and STATUS say which
-   * - ARM after an APB reset, while a swap accepted before it is still on its way
-     - the new arm waits until that swap's sample S has left the output register; the earlier
-       swap completes with DONE, and the two configurations never mix
-   * - CANCEL after an APB reset, while a swap accepted before it is still on its way
-     - no effect on that swap, which ends with DONE; a CANCEL written after a new ARM cancels the
-       new arm once the core accepts it
+   * - ARM or shadow write after an APB reset, while a swap accepted before it is on its way
+     - ARMED reads 1, so PSLVERR and no effect
+   * - CANCEL after an APB reset, while a swap accepted before it is on its way
+     - as without the reset: CANCELLED if its sample S has not been taken, otherwise DONE
+   * - APB reset, or a second one, while an ARM waits for the core's acceptance
+     - accepted or not; ARMED says which from edge F1 + 4, and an accepted swap is cancelled or
+       completes as above
+   * - APB reset just after a CANCEL
+     - the cancel reaches the core or not; ARMED says which from edge F1 + 4, and a new CANCEL
+       reaches a swap that is still held
+   * - shadow write while the core-reset flag is set
+     - performed, because ARMED reads 0
    * - request still raised when a core reset ends (``apb_clk`` stopped)
      - not performed; the core waits until the APB side has dropped it
    * - STATUS bit set by the core in the cycle in which software clears it

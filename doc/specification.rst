@@ -68,9 +68,9 @@ Core reset alone
   delay-line words are kept. The internal reset is held 64 cycles after its synchronizer releases,
   so the APB side cannot miss a short pulse. The reset also sets a sticky flag in the APB domain
   asynchronously, which works with ``apb_clk`` stopped. The flag passes a synchronizer, so an
-  access to a core resource that starts just after ``core_rst_n`` falls may still complete
-  normally. Once the flag is in force, COMMAND.CORE_READY reads 0 and every access to a core
-  resource ends at once with PSLVERR. The APB registers and the shadow stay usable. The core
+  access to a core resource set up before the core enters reset may still complete normally,
+  while one set up later ends with PSLVERR. Once the flag is in force, COMMAND.CORE_READY reads
+  0 and every access to a core resource ends at once with PSLVERR. The APB registers and the shadow stay usable. The core
   comes out of reset with each handshake marked as already served, so a request that is still
   raised then (because ``apb_clk`` is stopped, for example) is not performed again. The core
   takes a new request only after the APB side has dropped the old one, which it does once it
@@ -78,12 +78,12 @@ Core reset alone
 
 APB reset alone
   The APB side runs normally at the first two ``apb_clk`` edges after ``apb_rst_n`` falls and is
-  in reset from the third, for the reason given above. It clears the shadow, SWAP_AT, ARMED and
-  its handshakes. The core keeps running on its active configuration, and a swap it has already
-  accepted completes as programmed. The pending bank stays in use until that swap's last stage
-  has switched, so an ARM written after the APB reset waits in the core until then and the two
-  configurations never mix. A table access waiting for the core is dropped and is never
-  performed in part.
+  in reset from the third, for the reason given above. It clears the shadow, SWAP_AT, the APB
+  side's arm and its handshakes. The core keeps running on its active configuration, and a swap
+  it has already accepted is kept. The core's accepted state reaches the APB side through a
+  synchronizer that no reset clears, so ARMED reads 1 for that swap after the APB reset, ARM and
+  the shadow writes stay refused, and CANCEL reaches it as it would without the reset. An access
+  to a core resource waiting for the core is dropped and is never performed in part.
 
 The accumulators and the delay line are never touched by a swap or by any APB action. Only the
 core reset clears the accumulators, which gives the reference model a defined start.
@@ -253,12 +253,14 @@ Configuration and swap
 ----------------------
 
 - The shadow (16 slot words, TERM_SEL, FCW0 to FCW3, DELAY) and SWAP_AT sit in the APB domain.
-  Software writes them and then COMMAND.ARM. While armed, writes to them end with PSLVERR.
+  Software writes them and then COMMAND.ARM. While ARMED reads 1, writes to them end with
+  PSLVERR. ARMED reads 1 while the APB side holds an arm or the core holds an accepted swap, and
+  every APB decision on ARMED takes the value that COMMAND returns.
 - When the arm reaches the core, the core copies the shadow and SWAP_AT into the pending bank in
   one qualified load. From then on the swap does not depend on the APB domain. The core holds
   the pending bank until S has left the output register, after the last stage has loaded from
-  it, and takes no other arm before then. Only an APB reset, which clears ARMED but not the
-  core's swap, lets software raise a new ARM in that time. That arm waits in the core.
+  it, and takes no other arm before then. ARMED stays 1 for that time, also across an APB
+  reset, so software never raises a new ARM while the core holds a swap.
 - A 32-bit counter numbers the taken samples. The swap sample S is the first one, after the arm
   is accepted, with (n - SWAP_AT) mod 2^32 < 2^31. S carries a swap tag through the pipeline,
   and each stage loads its part of the active configuration from the pending bank when S
@@ -266,8 +268,9 @@ Configuration and swap
 - The NCO move of sample S already uses the new FCW, so phase(S + 1) = phase(S) + FCW_new and
   the carrier phase has no step.
 - When S leaves the output register, DONE is set and SWAP_SAMPLE takes S. ARMED returns to 0
-  once the APB side has seen it. CANCEL withdraws a swap whose sample has not been taken, and
-  exactly one of DONE and CANCELLED ends every accepted swap that a core reset does not end.
+  once the APB side has seen it. CANCEL withdraws a swap whose sample has not been taken, also
+  one accepted before an APB reset, and exactly one of DONE and CANCELLED ends every accepted
+  swap that a core reset does not end.
   LATE tells that S differs from SWAP_AT.
 
 The register map, the errors, the bounds on ARM and CANCEL and the outcome of requests that meet
@@ -525,12 +528,14 @@ The negation of Q sits between the term select and the term registers, in the cy
 selection already has, so the latency stays 21 cycles. Q lies in -2047 to 2047, so the negation
 is exact.
 
-Release 1.0 stays frozen. Revision 1.1 is a functional ECO on its routed database: the RTL,
-model and testbench changes are patches in ``eco/`` applied to a copy, the copy is synthesized
-alone, the registers to patch come from comparing the two netlists register by register, and a
-scripted stage puts the copy's cones into the 1.0 layout with every start cell locked. The
-revision has its own sign-off configuration, ``signoff/pimb_eco.toml``, on the same limits. The
-record Revision 1.1 by functional ECO in ``runs/`` has the registers, cells and timing.
+Release 1.0 stays frozen. The RTL, model and testbench changes of revision 1.1, and those of the
+swap-control repair, are patches in ``eco/`` applied to a copy. Release 1.1 was a functional ECO
+on the routed database of release 1.0 (record Revision 1.1 by functional ECO in ``runs/``). With
+the swap-control repair the copy's synthesized mixers no longer match release 1.0's closely
+enough for the register comparison to decide them, so the copy is laid out by the release 1.0
+stages in the same floorplan, with the speed grade's hold and tree settings (record Swap-control
+repair). The revision has its own sign-off configuration, ``signoff/pimb_eco.toml``, on the same
+limits.
 
 Compact derivative (release 2.0)
 --------------------------------
