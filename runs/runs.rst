@@ -438,3 +438,48 @@ memories.
      - 0 router violations, drc pass
      - 59,100, 8,498.0 um2; die 28,926 um2
      - Low-power respin at 1.0 GHz
+   * - eco-11, signoff-eco-7
+     - revision 1.1 with the swap-control repair laid out by a new run in flow/eco.tcl (skew limit 70 ps, routability target 0.9, route hold margin 16 ps)
+     - +32.8 (sign-off)
+     - 0
+     - +14.1 (sign-off, FF)
+     - 0
+     - 0 router violations, drc pass
+     - 58,765
+     - Swap-control repair
+   * - compact-3, signoff-compact-6 and -7
+     - the compact derivative with the repair; signoff-compact-7 repeated the whole sign-off on the same layout rebuilt bit for bit
+     - +39.1 (sign-off)
+     - 0
+     - +11.5 (sign-off, FF)
+     - 0
+     - 0 router violations, drc pass
+     - 56,662
+     - Swap-control repair
+   * - fast-2, signoff-fast-3
+     - the speed grade with the repair and route hold margin 16 ps; SIGNOFF PASS, hold under the +10 ps target
+     - not kept
+     - 0
+     - +7.5 (sign-off, FF)
+     - 0
+     - 0 router violations, drc pass
+     - not kept
+     - Swap-control repair
+   * - fast-3, signoff-fast-5
+     - route hold margin 17 ps; signoff-fast-4 on the same layout recorded the same figures, its log was lost
+     - +25.7 (sign-off)
+     - 0
+     - +11.1 (sign-off, FF)
+     - 0
+     - 0 router violations, drc pass
+     - 61,178, 8,619.5 um2
+     - Swap-control repair
+   * - low-3, signoff-low-3
+     - the respin with the repair and routability target 0.9
+     - +28.1 (sign-off)
+     - 0
+     - +14.3 (sign-off, FF)
+     - 0
+     - 0 router violations, drc pass
+     - 59,276, 8,518.8 um2; 65.7 mW
+     - Swap-control repair
