@@ -462,8 +462,9 @@ Requests that meet
      - accepted or not; ARMED says which from edge F1 + 4, and an accepted swap is cancelled or
        completes as above
    * - APB reset just after a CANCEL
-     - the cancel reaches the core or not; ARMED says which from edge F1 + 4, and a new CANCEL
-       reaches a swap that is still held
+     - as without the reset while ``core_clk`` runs; if ``core_clk`` is stopped from the CANCEL's
+       completion to edge F0 + 2, the cancel may be lost, ARMED says which from edge F1 + 4, and
+       a new CANCEL reaches a swap that is still held
    * - shadow write while the core-reset flag is set
      - performed, because ARMED reads 0
    * - request still raised when a core reset ends (``apb_clk`` stopped)
