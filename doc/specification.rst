@@ -1011,8 +1011,8 @@ where a register has one leaf buffer, so the memories are clocked later than the
 (on layout low-2, 285.5 ps at SS on average against 231.8 ps), and the hold repair pads their
 inputs to its larger memory margin. The height is the setting
 ``memory_gate_join_height``, 2 in ``flow/low.tcl``. Its default 0 leaves the gates on the clock
-and keeps the released behaviour, so route-5, eco-10, compact-2 and fast-1 rebuild to their DEF
-checksums. The run record gives memory-input setup and hold by class.
+and keeps the released behaviour, so route-5 rebuilds to its DEF checksum. The run record gives
+memory-input setup and hold by class.
 
 Spare cells
 ~~~~~~~~~~~
